@@ -230,7 +230,10 @@ Offset   Name            Access  Fields
 
 A JOB write with an unused code (0 or 7), with the queue full, in mbist_mode
 or while READY is low is dropped and answered SLVERR. READY is high when both
-domains are out of reset, the partial sums are cleared and no BIST runs.
+domains are out of reset, the clear of the partial sums that follows a reset
+or a BIST run has finished, and no BIST runs. The clear that follows a
+TRANSPOSED job is part of that job and does not lower READY. A read of JOB
+returns zero with OKAY.
 
 A bit of IRQ_STATUS is set by its event and cleared by a write of one. When
 an event and a clearing write meet in one cfg_clk cycle, the bit stays set.
@@ -254,9 +257,10 @@ core_rst_n    16 core_clk        All core_clk logic resets. The running job and 
                                  record clear. The cfg side of every crossing resets too, so no job
                                  is replayed. Weights, vectors and results in the SRAMs are kept,
                                  and the partial sums are cleared after release.
-cfg_rst_n     8 cfg_clk          CONTROL and IRQ_STATUS reset, irq falls. The core side of every
-                                 crossing resets, so the running job and every queued job are
-                                 dropped as for core_rst_n. SRAM contents are kept.
+cfg_rst_n     8 cfg_clk          CONTROL and IRQ_STATUS reset, irq falls, JOBS_DONE clears. The
+                                 core side of every crossing resets, so the running job and every
+                                 queued job are dropped as for core_rst_n. SCATTER_CYCLES,
+                                 JOB_CYCLES, the BIST record and the SRAM contents are kept.
 ============  =================  ===================================================================
 
 While either reset is asserted, and until READY rises after it, no port
@@ -333,7 +337,7 @@ rst                    in     Synchronous reset, active high, registered in the 
 cmd_valid              in     Command strobe, one cycle
 cmd_op[2:0]            in     Command code
 status_done            out    One-cycle pulse when a command has finished
-status_ready           out    Idle, partial sums cleared and no BIST running
+status_ready           out    Idle: no command, clear or BIST running
 bcast_valid            in     Broadcast beat for this tile
 bcast_data[63:0]       in     Broadcast beat
 bcast_credit           out    One-cycle pulse per input buffer entry freed
@@ -354,21 +358,22 @@ scan_out[15:0]         out    Scan segment outputs
 The top sends a beat to a tile only against a credit. It holds 8 broadcast
 credits for each tile after reset, and the tile holds 8 drain credits. The
 top sends a command only while status_ready is high, except that OP_DRAIN
-follows OP_FORWARD. The commands are listed below.
+follows OP_FORWARD. A tile is idle, with status_ready high, after
+OP_LOAD_GRADIENT even though its partial sums then hold dy. The commands are listed below.
 
-========  ===============  =====================================================================
-cmd_op    Command          Tile traffic
-========  ===============  =====================================================================
-1         OP_LOAD_WEIGHTS  128 pointer beats, beat i with columns 2i and 2i+1 in bits 31:0 and
-                           63:32, then 1,024 nonzero beats, beat i with nonzeros 2i and 2i+1
-2         OP_FORWARD       64 x beats, beat i with x of tile columns 4i to 4i+3 in bits 15:0 up
-                           to 63:48. status_done follows the last accumulator write.
-3         OP_DRAIN         1,024 drain beats, beat j with y_t[2j] in bits 31:0 and y_t[2j+1]
-                           in bits 63:32. Each partial sum is cleared to +0 after it is read.
-4         OP_LOAD_GRADIENT 512 dy beats, beat i with dy[4i] to dy[4i+3] in bits 15:0 up to 63:48
-5         OP_TRANSPOSED    128 drain beats, beat j with dx of tile columns 2j and 2j+1. The
-                           partial sums are cleared afterwards.
-========  ===============  =====================================================================
+========  ================  ====================================================================
+cmd_op    Command           Tile traffic
+========  ================  ====================================================================
+1         OP_LOAD_WEIGHTS   128 pointer beats, beat i with columns 2i and 2i+1 in bits 31:0 and
+                            63:32, then 1,024 nonzero beats, beat i with nonzeros 2i and 2i+1
+2         OP_FORWARD        64 x beats, beat i with x of tile columns 4i to 4i+3 in bits 15:0 up
+                            to 63:48. status_done follows the last accumulator write.
+3         OP_DRAIN          1,024 drain beats, beat j with y_t[2j] in bits 31:0 and y_t[2j+1]
+                            in bits 63:32. Each partial sum is cleared to +0 after it is read.
+4         OP_LOAD_GRADIENT  512 dy beats, beat i with dy[4i] to dy[4i+3] in bits 15:0 up to 63:48
+5         OP_TRANSPOSED     128 drain beats, beat j with dx of tile columns 2j and 2j+1. The
+                            partial sums are cleared afterwards.
+========  ================  ====================================================================
 
 Partial sums are kept in eight banks of 128 words of 64 bits. Row r lies in
 bank r[2:0], word r[10:4], bits 31:0 for r[3] = 0 and bits 63:32 for r[3] = 1.

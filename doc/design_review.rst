@@ -1,0 +1,154 @@
+=====================================================
+Wezen-SGE sparse GEMM engine: design review
+=====================================================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed by reviewers who had no part in it and received only
+the requirements and the plan. They worked concrete cases through it and
+reported each fault with its failing case, and the plan was then fixed. A
+second review of the fixed plan added rows 11 to 13, which the interface
+document and the clock tree plan now settle. The findings are listed below.
+Tests and runs that have not been carried out yet are marked as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Chains that start in the latest shift group clock their first flop
+       1.3 ns (FF) to 2.4 ns (SS) after scan_clk at the port. Scan data that
+       meets the 40% port budget is taken one shift early, and a port check
+       counted from the registers' own arrival does not show it.
+     - High
+     - Chains run top, tile 0 to tile 3, with a DLLx1 lockup latch on the
+       launching clock at each crossing, placed in the top, and a retiming
+       flop on the group 0 clock before scan_out.
+     - Planned: flat shift-mode timing at SS and FF with both scan ports
+       referred to group 0, and the chain flush simulation on the final
+       netlists.
+   * - 2
+     - The configuration registers run on cfg_clk, which had no shift
+       multiplexer. In shift they are neither on scan_clk nor staggered, so a
+       chain through them stops, and leaving them out breaks full scan.
+     - High
+     - A second group 0 root multiplexer on cfg_clk, with its own generated
+       clock shift_clk_cfg.
+     - Planned: sign-off check constrained (no unclocked register) in shift
+       mode, and the chain flush simulation through the cfg_clk flops.
+   * - 3
+     - Separate delay lines of 250 ps times the group number at FF leave
+       162 ps between the nearest registers of tiles 2 and 3 after 5%
+       derates, and 137 ps between the top and tile 0 once 100 ps of
+       hierarchy skew is counted.
+     - High
+     - One tapped line with a step of about 370 ps at FF (700 ps at SS), its
+       taps routed along the functional trunk.
+     - Planned: the stagger spacing script at FF, failing under 250 ps.
+   * - 4
+     - Row r ends group k in one column and starts group k+1 in the next.
+       The second update is granted one cycle after the first, waits in the
+       bank's input register and writes eight cycles after its grant, past
+       the seven-cycle limit.
+     - Medium
+     - The walker keeps nonzeros of one row at least four groups apart,
+       inserting empty groups, so no update waits in the loop. An update
+       granted four cycles after the one before it to the same row takes that
+       sum by forwarding.
+     - Run: cycle model (python3 model/cycle_model.py --check), nearest
+       same-row grants four cycles apart at 3 to 6 lanes. Planned: bench run
+       repeat_rows with its loop assertion.
+   * - 5
+     - A column of 2,048 nonzeros in rows 0 to 2,047 yields one group sum a
+       cycle, but each add into the column sum waits three cycles on the one
+       before, 1,533 cycles against 512.
+     - Medium
+     - Group k of a column goes into partial k mod 3, and the partials are
+       joined as (a0 + a1) + a2 at the column end. The reference model
+       follows the same order.
+     - Run: cycle model, 799 cycles for that pass at four lanes against 1,821
+       with one partial. Planned: bench run transposed, bit-exact, with the
+       pass's cycles printed.
+   * - 6
+     - Tile records reach sge_bist through two registered ports, so a tile
+       macro failing three March steps before a top macro is recorded after
+       it. Four tiles failing on one step had no tie-break.
+     - Medium
+     - All controllers start together and report their March element, and
+       sge_bist keeps the smallest element and then the smallest macro number.
+     - Planned: bench run bist, with faults in a tile macro and a top macro a
+       few steps apart and in two tiles on one step.
+   * - 7
+     - With eight banks the share of own peak falls to 52% at five lanes and
+       46% at six, so a 55%-of-own-peak target fails there. At six lanes a
+       group starting in the last field of a word needs three words.
+     - Medium
+     - The target is the absolute rate, 2.2 nonzeros a cycle per tile. The
+       walker window holds three words at six lanes. A two-deep arbiter is
+       added if the model shows under 2.3 at four lanes.
+     - Run: cycle model at 3 to 6 lanes, 2.31 at four lanes, so the two-deep
+       arbiter is not added. Planned: bench run workload figure
+       scatter_nonzeros_per_cycle.
+   * - 8
+     - A forward scatter takes about 890 cycles and the 64-bit drain 1,024,
+       so back-to-back jobs deliver about 27% of peak while the scatter
+       figure reads about 57%.
+     - Medium
+     - None to the width. Four values a cycle would need twelve reduction
+       adders against the top's 16,000-cell estimate. The job-to-job rate is
+       measured and published beside the scatter rate.
+     - Planned: bench run workload, figure job_nonzeros_per_cycle.
+   * - 9
+     - At 1.25 times, a tile's macros alone draw about 1.35 W/mm2, and a top
+       grid fed at one point per bump drops 2.7% at 1.6 W/mm2 against a 2.25%
+       share.
+     - Medium
+     - Tile 0.5% and top 2.5% at 1.25 times (0.4% and 2.0% at the workload's
+       own power), each bump modelled as points over its pad, M8 and M9
+       straps sized from the tiles' density.
+     - Planned: sign-off ir check at both levels, functional and shift
+       workloads.
+   * - 10
+     - About 1,470 macro inputs a tile need one or two hold buffers each at
+       FF, and the tree and repair add more, so an engine sized on its
+       synthesized count lands 10% or more over it as placed.
+     - Medium
+     - LANES is set from the first placed count and checked after the first
+       clock tree and hold repair. The clock tree plan states how macro hold
+       is met.
+     - Planned: cell counts at synthesis, placement and after hold repair,
+       recorded with the runs.
+   * - 11
+     - m_axis data is due 1,111 - 555 - 33 = 523 ps after the port's clock
+       edge, while registers balanced to the tiles are clocked at about
+       550 ps.
+     - High
+     - The stream port registers sit on an early branch of the clock tree
+       (about 380 ps), and the tiles' insertion is cut to about 480 ps so
+       that skew stays within 100 ps.
+     - Planned: sign-off port timing and clocks checks after clock tree
+       synthesis, and the flat timing script.
+   * - 12
+     - A reset of one clock domain alone could replay a job or lose one.
+     - High
+     - Either reset clears both sides of every crossing and drops the jobs,
+       the ports stall until both domains are ready, and each reset has a
+       minimum length (interface, section "Resets").
+     - Planned: bench run resets.
+   * - 13
+     - Nothing cleared the partial sums, so a forward pass after a transposed
+       pass added dy into y.
+     - High
+     - Zeros are written behind the drain's last read, the banks are cleared
+       after reset, BIST and a transposed pass, and dy is loaded again for
+       each transposed pass (interface, section "Jobs").
+     - Planned: bench run jobs, FORWARD after TRANSPOSED and FORWARD after
+       LOAD_GRADIENT.
