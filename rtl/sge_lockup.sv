@@ -1,0 +1,18 @@
+// =============================================================================
+// sge_lockup.sv
+// Scan lockup latch, transparent while the clock is low
+// =============================================================================
+
+module sge_lockup (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  DLLx1_ASAP7_75t_L u_cell (
+    .CLK (clk),
+    .D   (d),
+    .Q   (q)
+  );
+
+endmodule
