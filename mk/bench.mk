@@ -1,0 +1,93 @@
+# =============================================================================
+# bench.mk
+# Reference cases, testbench runs and model self-checks
+# =============================================================================
+
+BENCH_DIR      ?= build/bench
+BENCH_PERIOD   ?= 1.111
+BENCH_JOBS     ?= 2
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+BENCH_RTL      := rtl/sge_pkg.sv $(filter-out rtl/sge_pkg.sv,$(wildcard rtl/*.sv))
+BENCH_MODELS   := $(wildcard tb/sram/*.sv) tb/sim/asap7_cells.sv
+BENCH_TOP      := tb/sge_engine_tb.sv
+BENCH_BINARY   := $(BENCH_DIR)/obj/Vsge_engine_tb
+
+# -----------------------------------------------------------------------------
+# Runs, one plusargs entry each
+# -----------------------------------------------------------------------------
+BIST_A_FAULTS  := +sram_fault0=u_tile2.u_accumulator.g_bank[5].u_bank.u_ram:77:40:1:0 \
+                  +sram_fault1=u_tile2.u_accumulator.g_bank[5].u_bank.u_ram:100:3:1:0 \
+                  +sram_fault2=u_output_buffer.u_ram:0:100:1:5100
+BIST_B_FAULTS  := +sram_fault0=u_tile3.u_walker.u_nonzero_even:3:7:1:30000 \
+                  +sram_fault1=u_tile1.u_walker.u_pointer_ram:200:31:0:30000 \
+                  +sram_fault2=u_tile2.u_accumulator.g_bank[7].u_bank.u_ram:5:60:0:30000
+
+BENCH_RUNS     := workload transposed edges special traffic bist_a bist_b \
+                  reset_core reset_cfg reset_both shift
+
+bench_args_workload   := +test=workload
+bench_args_transposed := +test=transposed
+bench_args_edges      := +test=edges
+bench_args_special    := +test=special
+bench_args_traffic    := +test=traffic +seed=5
+bench_args_bist_a     := +test=bist_a $(BIST_A_FAULTS)
+bench_args_bist_b     := +test=bist_b $(BIST_B_FAULTS)
+bench_args_reset_core := +test=reset_core +seed=11
+bench_args_reset_cfg  := +test=reset_cfg +seed=12
+bench_args_reset_both := +test=reset_both +seed=13
+bench_args_shift      := +test=shift +seed=3
+
+.PHONY: cases bench bench-build model-test
+
+# -----------------------------------------------------------------------------
+# Cases and model
+# -----------------------------------------------------------------------------
+cases:
+	python3 model/make_cases.py
+
+model-test:
+	python3 model/check_model.py
+
+# -----------------------------------------------------------------------------
+# Testbench
+# -----------------------------------------------------------------------------
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TOP)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module sge_engine_tb -Mdir $(BENCH_DIR)/obj \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TOP) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+bench-build: $(BENCH_BINARY)
+
+# A run passes when its last line, after the simulator's own report lines
+# (starting with "- "), is BENCH PASS.
+bench: $(BENCH_BINARY)
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  case $$run in \
+	    workload)   args="$(bench_args_workload)" ;; \
+	    transposed) args="$(bench_args_transposed)" ;; \
+	    edges)      args="$(bench_args_edges)" ;; \
+	    special)    args="$(bench_args_special)" ;; \
+	    traffic)    args="$(bench_args_traffic)" ;; \
+	    bist_a)     args="$(bench_args_bist_a)" ;; \
+	    bist_b)     args="$(bench_args_bist_b)" ;; \
+	    reset_core) args="$(bench_args_reset_core)" ;; \
+	    reset_cfg)  args="$(bench_args_reset_cfg)" ;; \
+	    reset_both) args="$(bench_args_reset_both)" ;; \
+	    shift)      args="$(bench_args_shift)" ;; \
+	  esac; \
+	  $(BENCH_BINARY) $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.log; then \
+	    verdict=pass; else verdict=FAIL; status=1; fi; \
+	  printf '%-11s %-4s %6.1f s\n' $$run $$verdict $$(echo "$$end - $$start" | bc); \
+	done; \
+	grep -h '^FIGURE' $(BENCH_DIR)/*.log || true; \
+	exit $$status
