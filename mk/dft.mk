@@ -1,0 +1,67 @@
+# =============================================================================
+# dft.mk
+# Scan description, floorplan and scan checks, and their self-tests
+# =============================================================================
+
+DFT_WORK              ?= build/dft
+DFT_RUN               := openroad -exit -no_init
+
+# -----------------------------------------------------------------------------
+# Databases and constraints
+# -----------------------------------------------------------------------------
+# Placed databases by default; point them at 6_final.odb for the hand-off.
+DFT_TILE_DB           ?= $(TILE_RESULTS)/3_3_place_gp.odb
+DFT_TILE_FLOORPLAN_DB ?= $(TILE_RESULTS)/2_floorplan.odb
+DFT_ENGINE_DB         ?= $(ENGINE_RESULTS)/3_3_place_gp.odb
+DFT_SHIFT_SDC         ?= constraints/sge_engine.shift.sdc
+
+# Fast corner, every threshold voltage, the top's macros and the tile's view.
+# The 250407 file repeats cells of the 211120 one.
+DFT_NLDM               = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+DFT_LIBS              ?= $(filter-out %_250407.lib.gz, \
+                           $(wildcard $(foreach vt,LVT RVT SLVT,$(DFT_NLDM)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))) \
+                         $(DFT_NLDM)/fakeram_256x64.lib $(DFT_NLDM)/fakeram7_256x256.lib \
+                         $(TILE_RESULTS)/sge_tile_fast.lib
+
+# -----------------------------------------------------------------------------
+# Scan description
+# -----------------------------------------------------------------------------
+.PHONY: scan-report-tile scan-report-engine
+scan-report-tile:
+	@mkdir -p $(DFT_WORK)
+	SCAN_DB=$(DFT_TILE_DB) SCAN_DESCRIPTION=$(DFT_WORK)/sge_tile_scan.json \
+	  $(DFT_RUN) scripts/scan_report.tcl | tee $(DFT_WORK)/sge_tile_scan.log
+
+scan-report-engine: scan-report-tile
+	SCAN_DB=$(DFT_ENGINE_DB) SCAN_TILE_DESCRIPTION=$(DFT_WORK)/sge_tile_scan.json \
+	  SCAN_DESCRIPTION=$(DFT_WORK)/sge_engine_scan.json \
+	  $(DFT_RUN) scripts/scan_report.tcl | tee $(DFT_WORK)/sge_engine_scan.log
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+# The tile's check-floorplan target runs in CI from the sign-off targets.
+.PHONY: check-floorplan-engine check-scan-false-path
+check-floorplan-engine:
+	@mkdir -p $(DFT_WORK)
+	TILE_DB=$(DFT_TILE_DB) TILE_FLOORPLAN_DB=$(DFT_TILE_FLOORPLAN_DB) TILE_CONFIG=$(TILE_CONFIG) \
+	  ENGINE_DB=$(DFT_ENGINE_DB) ENGINE_CONFIG=$(ENGINE_CONFIG) \
+	  $(DFT_RUN) scripts/check_floorplan.tcl | tee $(DFT_WORK)/check_floorplan_engine.log
+
+check-scan-false-path:
+	@mkdir -p $(DFT_WORK)
+	SCAN_DB=$(DFT_ENGINE_DB) SCAN_SDC='$(DFT_SHIFT_SDC)' SCAN_LIBS='$(DFT_LIBS)' SCAN_WORK=$(DFT_WORK) \
+	  $(DFT_RUN) scripts/check_scan_false_path.tcl | tee $(DFT_WORK)/check_scan_false_path.log
+
+# -----------------------------------------------------------------------------
+# Self-tests
+# -----------------------------------------------------------------------------
+# DFT_SELFTEST_LEVELS=tile runs the tile's cases alone, before the engine is
+# placed, and the summary says that the engine's cases were left out.
+.PHONY: check-selftest
+check-selftest:
+	DFT_WORK=$(DFT_WORK)/selftest \
+	  DFT_TILE_DB=$(DFT_TILE_DB) DFT_TILE_FLOORPLAN_DB=$(DFT_TILE_FLOORPLAN_DB) DFT_TILE_CONFIG=$(TILE_CONFIG) \
+	  DFT_ENGINE_DB=$(DFT_ENGINE_DB) DFT_ENGINE_CONFIG=$(ENGINE_CONFIG) \
+	  DFT_SHIFT_SDC=$(DFT_SHIFT_SDC) DFT_LIBS='$(DFT_LIBS)' DFT_SELFTEST_LEVELS='$(DFT_SELFTEST_LEVELS)' \
+	  tclsh tests/checks/selftest.tcl
