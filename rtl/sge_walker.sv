@@ -38,21 +38,29 @@ module sge_walker
   output logic [2:0]             bist_fail
 );
 
-  localparam int FIELDS       = 4;
-  localparam int WINDOW       = 2 * LANES + FIELDS;
-  localparam int COLUMN_SLOTS = 4;
-  localparam int COLUMN_BITS  = $clog2(COLUMN_SLOTS);
-  localparam int HISTORY      = 3;
-  localparam int OCC_BITS     = $clog2(WINDOW + 1);
+  localparam int FIELDS      = 4;
+  localparam int VIEW        = (LANES + 6) / 4;
+  localparam int WORDS       = VIEW + 1;
+  localparam int ENTRIES     = FIELDS * WORDS;
+  localparam int REACH       = FIELDS * VIEW;
+  localparam int CONSUME     = (LANES + 3) / 4;
+  localparam int SPAN        = 4 * LANES - 1;
+  localparam int DIST_BITS   = $clog2(SPAN + 1);
+  localparam int X_SLOTS     = 8;
+  localparam int COUNT_SLOTS = 4;
+  localparam int TAG_BITS    = $clog2(X_SLOTS);
+  localparam int COUNT_BITS  = $clog2(COUNT_SLOTS);
+  localparam int USED_BITS   = $clog2(WORDS + 1);
+  localparam int SIZE_BITS   = $clog2(LANES + 1);
 
   typedef struct packed {
-    logic        blank;
-    logic        column_end;
-    logic        last;
-    logic [15:0] value;
-    logic [10:0] row;
-    logic [15:0] x;
-  } item_t;
+    logic                 column_end;
+    logic                 last;
+    logic [TAG_BITS-1:0]  tag;
+    logic [DIST_BITS-1:0] distance;
+    logic [15:0]          value;
+    logic [10:0]          row;
+  } entry_t;
 
   // ---------------------------------------------------------------------------
   // Mode
@@ -93,25 +101,25 @@ module sge_walker
   logic         pointer_ce;
   logic         pointer_we;
   logic [7:0]   pointer_addr;
-  logic [31:0]  pointer_wdata;
   logic [31:0]  pointer_rdata;
 
   logic [1:0]   nonzero_ce;
   logic         nonzero_we;
   logic [7:0]   nonzero_addr [2];
-  logic [127:0] nonzero_wdata;
   logic [127:0] nonzero_rdata [2];
+
+  // The word register doubles as macro write data during a load
+  logic [127:0] word;
+  logic         word_valid;
 
   // ---------------------------------------------------------------------------
   // Weight load
   // ---------------------------------------------------------------------------
   // Pointer beats carry two columns for a 32-bit macro, so each takes two
-  // cycles. An even nonzero beat waits in the low half of the write data
-  // register until the odd beat completes the word.
+  // cycles, the second writing the upper half moved down in the word register.
   logic        pointer_phase;
   logic        pointer_second;
   logic [9:0]  load_beat;
-  logic [31:0] pointer_upper;
   logic        load_ready;
   logic        load_finish;
 
@@ -141,11 +149,6 @@ module sge_walker
   end
 
   always_ff @(posedge clk) begin
-    if (load_accept && pointer_phase)
-      pointer_upper <= in_data[63:32];
-  end
-
-  always_ff @(posedge clk) begin
     if (rst) begin
       load_finish <= 1'b0;
       load_done   <= 1'b0;
@@ -159,33 +162,40 @@ module sge_walker
   // ---------------------------------------------------------------------------
   // Column front end
   // ---------------------------------------------------------------------------
-  // Pointer reads run ahead of the generator and stop when the column queue
+  // Pointer reads run ahead of the tagger and stop when the column queue
   // could overflow. The x beat of columns 4i to 4i+3 is taken together with
   // the read of column 4i, so exactly 64 beats are consumed.
-  logic [8:0]  next_column;
+  logic [8:0]   next_column;
   logic [63:16] x_beat;
-  logic        front_credit;
-  logic        front_needs_beat;
-  logic        front_issue;
-  logic        pass_ready;
-  logic [15:0] front_x;
+  logic         front_credit;
+  logic         front_needs_beat;
+  logic         front_issue;
+  logic         pass_ready;
+  logic [15:0]  front_x;
 
-  logic        read_valid;
-  logic        read_last;
-  logic [15:0] read_x;
-  logic        pointer_valid;
-  logic        pointer_last;
-  logic [15:0] pointer_x;
-  logic [11:0] pointer_count;
-  logic        columns_done;
-  logic [15:0] front_x_issued;
+  logic         read_valid;
+  logic         read_last;
+  logic [15:0]  read_x;
+  logic         pointer_valid;
+  logic         pointer_last;
+  logic [15:0]  pointer_x;
+  logic [11:0]  pointer_count;
+  logic         columns_done;
+  logic [15:0]  front_x_issued;
 
-  logic [COLUMN_BITS:0] column_count;
-  logic [COLUMN_BITS:0] in_flight;
+  logic [TAG_BITS:0] column_tail;
+  logic [TAG_BITS:0] column_head;
+  logic [TAG_BITS:0] column_free;
+  logic [TAG_BITS:0] x_used;
+  logic [TAG_BITS:0] count_used;
+  logic [TAG_BITS:0] in_flight;
 
-  assign in_flight        = (COLUMN_BITS + 1)'(pointer_ce && passing) + (COLUMN_BITS + 1)'(read_valid)
-                            + (COLUMN_BITS + 1)'(pointer_valid);
-  assign front_credit     = (column_count + in_flight) < (COLUMN_BITS + 1)'(COLUMN_SLOTS);
+  assign in_flight        = (TAG_BITS + 1)'(pointer_ce && passing) + (TAG_BITS + 1)'(read_valid)
+                            + (TAG_BITS + 1)'(pointer_valid);
+  assign x_used           = column_tail - column_free;
+  assign count_used       = column_tail - column_head;
+  assign front_credit     = (x_used + in_flight < (TAG_BITS + 1)'(X_SLOTS))
+                            && (count_used + in_flight < (TAG_BITS + 1)'(COUNT_SLOTS));
   assign front_needs_beat = !transposed && (next_column[1:0] == 2'd0);
   assign pass_ready       = passing && !next_column[8] && front_credit && front_needs_beat;
   assign front_issue      = passing && !next_column[8] && front_credit && (!front_needs_beat || in_valid);
@@ -239,9 +249,6 @@ module sge_walker
     pointer_x <= read_x;
     if (read_valid)
       pointer_count <= pointer_rdata[27:16];
-  end
-
-  always_ff @(posedge clk) begin
     if (front_issue)
       front_x_issued <= front_x;
   end
@@ -249,80 +256,96 @@ module sge_walker
   // ---------------------------------------------------------------------------
   // Column queue
   // ---------------------------------------------------------------------------
-  // The forward pass drops empty columns here. Past the last column the
-  // queue reads as an end marker once columns_done is set.
-  logic [11:0] column_items [COLUMN_SLOTS];
-  logic [15:0] column_x     [COLUMN_SLOTS];
-  logic [COLUMN_BITS-1:0] column_head;
-  logic [COLUMN_BITS-1:0] column_tail;
-  logic        column_push;
-  logic        column_pop;
+  // The forward pass drops empty columns here. A count is dropped once the
+  // tagger has started its column, an x value once the column's last group
+  // has been issued, so entries in the window refer to x by slot.
+  logic [11:0]      column_count [COUNT_SLOTS];
+  logic [15:0]      column_x     [X_SLOTS];
+  logic             column_push;
+  logic             column_pop;
+  logic [LANES-1:0] ends_issued;
+  logic [TAG_BITS:0] columns_released;
 
-  assign column_push   = pointer_valid && (transposed || pointer_count != 12'd0);
+  assign column_push = pointer_valid && (transposed || pointer_count != 12'd0);
+
+  always_comb begin
+    columns_released = '0;
+    for (int j = 0; j < LANES; j++)
+      columns_released = columns_released + (TAG_BITS + 1)'(ends_issued[j]);
+  end
 
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
-      column_head  <= '0;
-      column_tail  <= '0;
-      column_count <= '0;
+      column_tail <= '0;
+      column_head <= '0;
+      column_free <= '0;
     end
     else begin
-      if (column_push)
-        column_tail <= column_tail + 1'b1;
-      if (column_pop)
-        column_head <= column_head + 1'b1;
-      column_count <= column_count + (COLUMN_BITS + 1)'(column_push) - (COLUMN_BITS + 1)'(column_pop);
+      column_tail <= column_tail + (TAG_BITS + 1)'(column_push);
+      column_head <= column_head + (TAG_BITS + 1)'(column_pop);
+      column_free <= column_free + columns_released;
     end
   end
 
   always_ff @(posedge clk) begin
     if (column_push) begin
-      column_items[column_tail] <= pointer_count;
-      column_x[column_tail]     <= pointer_x;
+      column_count[column_tail[COUNT_BITS-1:0]] <= pointer_count;
+      column_x[column_tail[TAG_BITS-1:0]]       <= pointer_x;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Nonzero fetch
   // ---------------------------------------------------------------------------
-  // Each macro holds one word on its output and one in the word register.
-  // A read is issued once the output is free, so a word can be used every
-  // cycle with both macros read in turn.
-  logic [1:0]   hold_valid;
-  logic [1:0]   word_valid;
-  logic [1:0]   word_consume;
-  logic [1:0]   word_transfer;
-  logic [1:0]   fetch_issue;
-  logic [7:0]   fetch_addr [2];
-  logic [127:0] word_data  [2];
+  // Words are read in order from the two macros in turn, and each macro's
+  // output holds its word until the word register takes it. A read is issued
+  // as soon as the output is free, so a word can be taken every cycle.
+  logic [1:0] hold_valid;
+  logic [1:0] word_transfer;
+  logic [1:0] fetch_issue;
+  logic [7:0] fetch_addr [2];
+  logic       word_parity;
+  logic       word_take;
+  logic       word_release;
+
+  assign word_take = passing && hold_valid[word_parity] && (!word_valid || word_release);
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      word_transfer[p] = hold_valid[p] && (!word_valid[p] || word_consume[p]);
+      word_transfer[p] = word_take && (word_parity == 1'(p));
       fetch_issue[p]   = passing && !nonzero_ce[p] && (!hold_valid[p] || word_transfer[p]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
-      hold_valid <= 2'b00;
-      word_valid <= 2'b00;
-      fetch_addr <= '{default: 8'd0};
+      hold_valid  <= 2'b00;
+      word_valid  <= 1'b0;
+      word_parity <= 1'b0;
+      fetch_addr  <= '{default: 8'd0};
     end
     else begin
       for (int p = 0; p < 2; p++) begin
         hold_valid[p] <= (nonzero_ce[p] && passing) || (hold_valid[p] && !word_transfer[p]);
-        word_valid[p] <= word_transfer[p] || (word_valid[p] && !word_consume[p]);
         if (fetch_issue[p])
           fetch_addr[p] <= fetch_addr[p] + 8'd1;
       end
+      word_valid  <= word_take || (word_valid && !word_release);
+      word_parity <= word_parity ^ word_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      if (word_transfer[p])
-        word_data[p] <= nonzero_rdata[p];
+    if (loading) begin
+      if (pointer_second)
+        word[31:0] <= word[63:32];
+      else if (load_accept && (pointer_phase || !load_beat[0]))
+        word[63:0] <= in_data;
+      else if (load_accept)
+        word[127:64] <= in_data;
+    end
+    else if (word_take) begin
+      word <= nonzero_rdata[word_parity];
     end
   end
 
@@ -353,20 +376,12 @@ module sge_walker
 
   always_ff @(posedge clk) begin
     if (loading) begin
-      if (pointer_second) begin
-        pointer_addr  <= {load_beat[6:0] - 7'd1, 1'b1};
-        pointer_wdata <= pointer_upper;
-      end
-      else begin
-        pointer_addr  <= {load_beat[6:0], 1'b0};
-        pointer_wdata <= in_data[31:0];
-      end
+      if (pointer_second)
+        pointer_addr <= {load_beat[6:0] - 7'd1, 1'b1};
+      else
+        pointer_addr <= {load_beat[6:0], 1'b0};
       nonzero_addr[0] <= load_beat[9:2];
       nonzero_addr[1] <= load_beat[9:2];
-      if (load_accept && !pointer_phase && load_beat[0])
-        nonzero_wdata[127:64] <= in_data;
-      if (load_accept && !pointer_phase && !load_beat[0])
-        nonzero_wdata[63:0]   <= in_data;
     end
     else begin
       pointer_addr    <= next_column[7:0];
@@ -383,7 +398,7 @@ module sge_walker
     .ce          (pointer_ce),
     .we          (pointer_we),
     .addr        (pointer_addr),
-    .wdata       (pointer_wdata),
+    .wdata       (word[31:0]),
     .rdata       (pointer_rdata),
     .scan_en     (scan_en),
     .bist_en     (bist_en),
@@ -401,7 +416,7 @@ module sge_walker
     .ce          (nonzero_ce[0]),
     .we          (nonzero_we),
     .addr        (nonzero_addr[0]),
-    .wdata       (nonzero_wdata),
+    .wdata       (word),
     .rdata       (nonzero_rdata[0]),
     .scan_en     (scan_en),
     .bist_en     (bist_en),
@@ -419,7 +434,7 @@ module sge_walker
     .ce          (nonzero_ce[1]),
     .we          (nonzero_we),
     .addr        (nonzero_addr[1]),
-    .wdata       (nonzero_wdata),
+    .wdata       (word),
     .rdata       (nonzero_rdata[1]),
     .scan_en     (scan_en),
     .bist_en     (bist_en),
@@ -433,197 +448,199 @@ module sge_walker
   );
 
   // ---------------------------------------------------------------------------
-  // Item generator
+  // Row distance
   // ---------------------------------------------------------------------------
-  // One word per cycle at most. A batch may finish the head column and
-  // continue into the next one, but never finishes that second column, since
-  // the last item of a column needs the column after it to set its last flag.
-  logic [11:0]      position;
-  logic [11:0]      remaining;
-  logic             remaining_valid;
-  logic             generator_done;
-  logic             emitted_any;
-
-  logic             head_present;
-  logic             head_end;
-  logic             next_present;
-  logic             next_end;
-  logic             next_known;
-  logic [11:0]      head_items;
-  logic [11:0]      next_items;
-  logic [15:0]      head_x;
-  logic [15:0]      next_x;
-  logic [11:0]      head_remaining;
-  logic [1:0]       field;
-  logic [2:0]       room;
-  logic             word_ready;
-  logic [127:0]     word;
-
-  logic             head_ends;
-  logic             head_finish;
-  logic [2:0]       take_head;
-  logic [2:0]       take_next;
-  logic             continue_next;
-  logic [2:0]       batch_size;
-  logic             emit_blank;
-  logic             emit_final;
-  logic             generator_fire;
-  logic             batch_free;
-  item_t            new_batch [FIELDS];
-
-  assign head_present   = column_count != '0;
-  assign head_end       = !head_present && columns_done;
-  assign next_present   = column_count >= (COLUMN_BITS + 1)'(2);
-  assign next_end       = (column_count == (COLUMN_BITS + 1)'(1)) && columns_done;
-  assign next_known     = next_present || next_end;
-  assign head_items     = column_items[column_head];
-  assign next_items     = column_items[column_head + 1'b1];
-  assign head_x         = column_x[column_head];
-  assign next_x         = column_x[column_head + 1'b1];
-  assign head_remaining = remaining_valid ? remaining : head_items;
-
-  assign field      = position[1:0];
-  assign room       = 3'd4 - {1'b0, field};
-  assign word_ready = word_valid[position[2]];
-  assign word       = word_data[position[2]];
+  // Each nonzero carries its distance in nonzero order to the nearest earlier
+  // nonzero on the same row, or 0 when there is none within SPAN. The issue
+  // stage needs no row compare, only this distance against the group sizes.
+  logic [10:0]          word_row      [FIELDS];
+  logic [10:0]          history_row   [SPAN];
+  logic [SPAN-1:0]      history_valid;
+  logic [DIST_BITS-1:0] word_dist     [FIELDS];
 
   always_comb begin
-    head_ends     = (head_remaining[11:3] == 9'd0) && (head_remaining[2:0] <= room);
-    head_finish   = head_ends && next_known;
-    take_head     = 3'd0;
-    take_next     = 3'd0;
-    continue_next = 1'b0;
-    emit_blank    = 1'b0;
-    emit_final    = 1'b0;
+    for (int f = 0; f < FIELDS; f++)
+      word_row[f] = word[32 * f +: 11];
 
-    if (head_end) begin
-      emit_final = !transposed && !emitted_any;
+    for (int f = 0; f < FIELDS; f++) begin
+      word_dist[f] = '0;
+      for (int m = SPAN; m >= 1; m--) begin
+        if (m <= f) begin
+          if (word_row[f - m] == word_row[f])
+            word_dist[f] = DIST_BITS'(m);
+        end
+        else begin
+          if (history_valid[m - f - 1] && history_row[m - f - 1] == word_row[f])
+            word_dist[f] = DIST_BITS'(m);
+        end
+      end
     end
-    else if (head_present && head_remaining == 12'd0) begin
-      emit_blank = next_known;
-    end
-    else if (head_present && word_ready) begin
-      if (!head_ends)
-        take_head = room;
-      else if (next_known)
-        take_head = head_remaining[2:0];
-      else
-        take_head = head_remaining[2:0] - 3'd1;
+  end
 
-      continue_next = head_finish && next_present && (next_items != 12'd0);
-      if (continue_next && take_head < room) begin
-        if ((next_items[11:3] == 9'd0) && (next_items[2:0] <= room - take_head))
-          take_next = next_items[2:0] - 3'd1;
-        else
-          take_next = room - take_head;
+  always_ff @(posedge clk) begin
+    if (rst || pass_start)
+      history_valid <= '0;
+    else if (word_release)
+      history_valid <= {history_valid[SPAN-1-FIELDS:0], {FIELDS{1'b1}}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_release) begin
+      for (int m = 0; m < SPAN; m++)
+        history_row[m] <= (m < FIELDS) ? word_row[FIELDS - 1 - m] : history_row[m - FIELDS];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tagger
+  // ---------------------------------------------------------------------------
+  // Writes the fields of the word register into the window with their column
+  // slot and end flags. Per cycle it may finish the head column and run on
+  // into the next, but stops before a second column end, whose last flag
+  // would need a third column. An empty transposed column becomes a blank
+  // request that the issue stage serves once the window has drained.
+  logic [1:0]           tag_field;
+  logic [11:0]          remaining;
+  logic                 started;
+  logic                 tagger_done;
+  logic                 emitted_any;
+  logic                 blank_pending;
+  logic                 blank_last;
+  logic                 tail_open;
+  logic [USED_BITS-1:0] words_used;
+
+  logic                 has_head;
+  logic                 has_next;
+  logic                 after_known;
+  logic [11:0]          head_count;
+  logic [11:0]          next_count;
+  logic [11:0]          head_left;
+  logic [2:0]           room;
+  logic [2:0]           rest;
+  logic                 head_ends;
+  logic [1:0]           end_field;
+  logic                 window_space;
+  logic                 tagger_active;
+  logic                 blank_served;
+
+  logic [FIELDS-1:0]    write_mask;
+  logic [FIELDS-1:0]    write_end;
+  logic [FIELDS-1:0]    write_last;
+  logic [FIELDS-1:0]    write_next;
+  logic                 write_any;
+  logic                 blank_request;
+  logic                 blank_request_last;
+  logic                 tagger_finish;
+  logic                 continue_next;
+  logic                 continue_taken;
+  logic [1:0]           tag_field_next;
+
+  assign has_head      = count_used != '0;
+  assign has_next      = count_used >= (TAG_BITS + 1)'(2);
+  assign after_known   = has_next || columns_done;
+  assign head_count    = column_count[column_head[COUNT_BITS-1:0]];
+  assign next_count    = column_count[column_head[COUNT_BITS-1:0] + COUNT_BITS'(1)];
+  assign head_left     = started ? remaining : head_count;
+  assign room          = 3'd4 - {1'b0, tag_field};
+  assign head_ends     = (head_left[11:3] == 9'd0) && (head_left[2:0] <= room);
+  assign rest          = room - head_left[2:0];
+  assign end_field     = tag_field + head_left[1:0] - 2'd1;
+  assign window_space  = tail_open || (words_used != USED_BITS'(WORDS));
+  assign tagger_active = passing && !tagger_done && (!blank_pending || blank_served);
+  assign continue_next = (rest != 3'd0) && ((next_count[11:3] != 9'd0) || (next_count[2:0] > rest));
+
+  always_comb begin
+    write_mask         = '0;
+    write_end          = '0;
+    write_last         = '0;
+    write_next         = '0;
+    word_release       = 1'b0;
+    blank_request      = 1'b0;
+    blank_request_last = 1'b0;
+    tagger_finish      = 1'b0;
+    column_pop         = 1'b0;
+    continue_taken     = 1'b0;
+    tag_field_next     = tag_field;
+
+    if (tagger_active) begin
+      if (!has_head) begin
+        if (columns_done) begin
+          tagger_finish      = 1'b1;
+          blank_request      = !transposed && !emitted_any;
+          blank_request_last = 1'b1;
+        end
+      end
+      else if (head_left == 12'd0) begin
+        if (after_known) begin
+          blank_request      = 1'b1;
+          blank_request_last = !has_next;
+          tagger_finish      = !has_next;
+          column_pop         = 1'b1;
+        end
+      end
+      else if (word_valid && window_space) begin
+        if (!head_ends) begin
+          for (int f = 0; f < FIELDS; f++)
+            write_mask[f] = 2'(f) >= tag_field;
+          word_release   = 1'b1;
+          tag_field_next = 2'd0;
+        end
+        else if (after_known) begin
+          for (int f = 0; f < FIELDS; f++) begin
+            write_mask[f] = (2'(f) >= tag_field) && (2'(f) <= end_field);
+            write_end[f]  = 2'(f) == end_field;
+            write_last[f] = (2'(f) == end_field) && !has_next;
+          end
+          if (!has_next) begin
+            tagger_finish = 1'b1;
+          end
+          else begin
+            column_pop = 1'b1;
+            if (rest == 3'd0 || continue_next) begin
+              word_release   = 1'b1;
+              tag_field_next = 2'd0;
+            end
+            else begin
+              tag_field_next = end_field + 2'd1;
+            end
+            if (continue_next) begin
+              continue_taken = 1'b1;
+              for (int f = 0; f < FIELDS; f++) begin
+                write_next[f] = 2'(f) > end_field;
+                write_mask[f] = write_mask[f] || (2'(f) > end_field);
+              end
+            end
+          end
+        end
       end
     end
 
-    batch_size = (emit_blank || emit_final) ? 3'd1 : take_head + take_next;
+    write_any = |write_mask;
   end
-
-  assign generator_fire = passing && !generator_done && batch_free && (batch_size != 3'd0);
-
-  // Batch items
-  always_comb begin
-    for (int j = 0; j < FIELDS; j++) begin
-      logic [1:0] slot;
-      logic       from_head;
-
-      slot      = field + 2'(j);
-      from_head = 3'(j) < take_head;
-
-      new_batch[j].blank      = emit_blank || emit_final;
-      new_batch[j].column_end = emit_blank || (from_head && head_finish && 3'(j) == take_head - 3'd1);
-      new_batch[j].last       = emit_final || (emit_blank && next_end)
-                                || (from_head && head_finish && next_end && 3'(j) == take_head - 3'd1);
-      new_batch[j].value      = word[32 * slot + 16 +: 16];
-      new_batch[j].row        = word[32 * slot +: 11];
-      new_batch[j].x          = from_head ? head_x : next_x;
-    end
-  end
-
-  assign word_consume = {2{generator_fire && !emit_blank && !emit_final
-                          && ({1'b0, field} + batch_size == 3'd4)}}
-                        & {position[2], !position[2]};
-
-  assign column_pop = generator_fire && head_present && head_finish;
 
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
-      position        <= 12'd0;
-      remaining       <= 12'd0;
-      remaining_valid <= 1'b0;
-      generator_done  <= 1'b0;
-      emitted_any     <= 1'b0;
+      tag_field   <= 2'd0;
+      started     <= 1'b0;
+      tagger_done <= 1'b0;
+      emitted_any <= 1'b0;
     end
-    else if (generator_fire) begin
-      if (emit_final)
-        generator_done <= 1'b1;
-      if (!emit_blank && !emit_final) begin
-        position    <= position + {9'd0, batch_size};
+    else begin
+      tag_field <= tag_field_next;
+      if (tagger_finish)
+        tagger_done <= 1'b1;
+      if (write_any)
         emitted_any <= 1'b1;
+      if (write_any && !head_ends) begin
+        started   <= 1'b1;
+        remaining <= head_left - 12'(room);
       end
-      if (emit_blank) begin
-        remaining_valid <= 1'b0;
+      else if (continue_taken) begin
+        started   <= 1'b1;
+        remaining <= next_count - 12'(rest);
       end
-      else if (head_finish) begin
-        remaining       <= next_items - {9'd0, take_next};
-        remaining_valid <= continue_next;
-      end
-      else begin
-        remaining       <= head_remaining - {9'd0, take_head};
-        remaining_valid <= 1'b1;
-      end
-    end
-    else if (passing && head_end && !emit_final) begin
-      generator_done <= 1'b1;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Batch register
-  // ---------------------------------------------------------------------------
-  // The window accepts what fits before this cycle's issue, which keeps the
-  // accept decision off the issue path. The window holds a word's worth of
-  // entries beyond two groups so that this early decision rarely starves it.
-  item_t               batch [FIELDS];
-  logic [2:0]          batch_count;
-  logic [OCC_BITS-1:0] occupancy;
-  logic [2:0]          accept_count;
-  logic [OCC_BITS:0]   window_room;
-
-  assign window_room = (OCC_BITS + 1)'(WINDOW) - {1'b0, occupancy};
-
-  always_comb begin
-    if ({{(OCC_BITS - 2){1'b0}}, batch_count} <= window_room)
-      accept_count = batch_count;
-    else
-      accept_count = 3'(window_room);
-  end
-
-  assign batch_free = (batch_count == 3'd0) || (accept_count == batch_count);
-
-  always_ff @(posedge clk) begin
-    if (rst || pass_start) begin
-      batch_count <= 3'd0;
-    end
-    else if (generator_fire) begin
-      batch_count <= batch_size;
-    end
-    else begin
-      batch_count <= batch_count - accept_count;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (generator_fire) begin
-      batch <= new_batch;
-    end
-    else begin
-      for (int j = 0; j < FIELDS; j++) begin
-        if (j + int'(accept_count) < FIELDS)
-          batch[j] <= batch[j + int'(accept_count)];
+      else if (column_pop) begin
+        started <= 1'b0;
       end
     end
   end
@@ -631,146 +648,199 @@ module sge_walker
   // ---------------------------------------------------------------------------
   // Group rule
   // ---------------------------------------------------------------------------
-  item_t                    window [WINDOW];
-  logic [LANES-1:0][10:0]   history_row   [HISTORY];
-  logic [LANES-1:0]         history_valid [HISTORY];
+  // Lane j holds window slot off + j. It conflicts when its distance is at
+  // most j plus the size of the last three groups (forward) or at most j
+  // (transposed). The forward bound is kept as reach, the size of the last
+  // three groups less off, which moves by 4 when a word leaves the window
+  // and is otherwise fixed by the two older group sizes, not this issue.
+  entry_t               entry   [ENTRIES];
+  logic [ENTRIES-1:0]   present;
+  logic [1:0]           off;
+  logic signed [5:0]    reach;
+  logic [SIZE_BITS-1:0] last_size;
+  logic [SIZE_BITS-1:0] older_size;
 
-  logic [LANES-1:0] present;
-  logic [LANES-1:0] free;
-  logic [LANES-1:0] take;
-  logic [LANES-1:0] stop_seen;
-  logic [LANES-1:0] ends_group;
-  logic [LANES-1:0] item_last;
-  logic             head_blank;
-  logic             decided;
-  logic             advance;
-  logic [$clog2(LANES + 1)-1:0] shift_amount;
+  logic signed [5:0]    threshold;
+  logic [REACH-1:0]     usable;
+  logic [REACH-1:0]     slot_link;
+  logic [CONSUME:1]     word_done;
+  logic [1:0]           consume;
+  entry_t               lane      [LANES];
+  logic [LANES-1:0]     lane_present;
+  logic [LANES-1:0]     lane_end;
+  logic [LANES-1:0]     lane_last;
+  logic [LANES-1:0]     link;
+  logic [LANES-1:0]     take;
+  logic                 decided;
+  logic                 blank_ready;
+  logic                 issue_blank;
+  logic                 advance;
+  logic [SIZE_BITS-1:0] size;
+
+  assign threshold = transposed ? -$signed({4'd0, off}) : reach;
 
   always_comb begin
-    for (int j = 0; j < LANES; j++) begin
-      logic conflict;
-      logic boundary;
-
-      conflict = 1'b0;
-      for (int h = 0; h < HISTORY; h++) begin
-        for (int l = 0; l < LANES; l++) begin
-          if (history_valid[h][l] && history_row[h][l] == window[j].row)
-            conflict = 1'b1;
-        end
-      end
-      boundary = 1'b0;
-      for (int i = 0; i < j; i++) begin
-        if (window[i].row == window[j].row)
-          conflict = 1'b1;
-        if ((transposed && window[i].column_end) || window[i].last)
-          boundary = 1'b1;
-      end
-
-      present[j]    = OCC_BITS'(j) < occupancy;
-      free[j]       = present[j] && !window[j].blank && !conflict && !boundary;
-      item_last[j]  = window[j].last;
-      ends_group[j] = (transposed && window[j].column_end) || item_last[j];
+    for (int q = 0; q < REACH; q++) begin
+      logic signed [6:0] limit;
+      logic              blocked;
+      limit     = 7'(q) + 7'(threshold);
+      blocked   = (entry[q].distance != '0) && ($signed(7'(entry[q].distance)) <= limit);
+      usable[q] = present[q] && !blocked;
     end
+
+    // Word consumption from the slots, apart from the lane prefix
+    slot_link[0] = usable[0];
+    for (int q = 1; q < REACH; q++)
+      slot_link[q] = usable[q] && ((q == int'(off)) || !(transposed && entry[q - 1].column_end));
+    for (int n = 1; n <= CONSUME; n++) begin
+      word_done[n] = (4 * n - 1 - int'(off)) < LANES;
+      for (int q = 0; q < 4 * n; q++)
+        if (q >= int'(off))
+          word_done[n] = word_done[n] && slot_link[q];
+    end
+
+    for (int j = 0; j < LANES; j++) begin
+      lane[j]         = entry[int'(off) + j];
+      lane_present[j] = present[int'(off) + j];
+      lane_end[j]     = lane[j].column_end;
+      lane_last[j]    = lane[j].last;
+    end
+
+    link[0] = usable[int'(off)];
+    for (int j = 1; j < LANES; j++)
+      link[j] = usable[int'(off) + j] && !(transposed && lane_end[j - 1]);
 
     for (int j = 0; j < LANES; j++) begin
       take[j] = 1'b1;
       for (int i = 0; i <= j; i++)
-        take[j] = take[j] && free[i];
+        take[j] = take[j] && link[i];
     end
 
-    stop_seen[0] = present[0] && !free[0];
-    for (int j = 1; j < LANES; j++)
-      stop_seen[j] = take[j - 1] && present[j] && !free[j];
+    size = '0;
+    for (int j = 0; j < LANES; j++)
+      if (take[j])
+        size = SIZE_BITS'(j + 1);
 
-    head_blank = present[0] && window[0].blank;
-    decided    = take[LANES - 1] || (|stop_seen) || (|(take & ends_group));
-    advance    = !group_valid || group_ready;
-    issue      = passing && advance && decided;
+    decided     = lane_present[LANES - 1]
+                  || |(lane_present & (lane_last | ({LANES{transposed}} & lane_end)));
+    blank_ready = blank_pending && !lane_present[0];
+    advance     = !group_valid || group_ready;
+    issue       = passing && advance && (decided || blank_ready);
+    issue_blank = !decided;
+    blank_served = issue && issue_blank;
 
-    shift_amount = '0;
-    if (issue && head_blank)
-      shift_amount = 1;
-    else if (issue) begin
-      for (int j = 0; j < LANES; j++)
-        if (take[j])
-          shift_amount = $bits(shift_amount)'(j + 1);
-    end
+    consume = '0;
+    for (int n = 1; n <= CONSUME; n++)
+      if (issue && !issue_blank && word_done[n])
+        consume = 2'(n);
 
-    issue_last = head_blank ? item_last[0] : |(take & item_last);
+    issue_last = issue_blank ? blank_last : |(take & lane_last);
   end
 
-  // ---------------------------------------------------------------------------
-  // Window shift and fill
-  // ---------------------------------------------------------------------------
-  // The batch is appended behind the occupied entries from registers alone,
-  // then the late shift amount drives a barrel shifter. Entries past the
-  // occupancy are don't-care and are not cleared.
-  localparam int SHIFT_BITS = $clog2(LANES + 1);
-
-  item_t               filled [WINDOW];
-  item_t               stage  [SHIFT_BITS + 1][WINDOW];
-  item_t               next_window [WINDOW];
-  logic [OCC_BITS-1:0] next_occupancy;
-
-  always_comb begin
-    for (int q = 0; q < WINDOW; q++) begin
-      logic [1:0] offset;
-      offset = 2'(q) - occupancy[1:0];
-      if (OCC_BITS'(q) < occupancy)
-        filled[q] = window[q];
-      else
-        filled[q] = batch[offset];
-    end
-
-    stage[0] = filled;
-    for (int b = 0; b < SHIFT_BITS; b++) begin
-      for (int p = 0; p < WINDOW; p++) begin
-        if (shift_amount[b] && p + (1 << b) < WINDOW)
-          stage[b + 1][p] = stage[b][p + (1 << b)];
-        else
-          stage[b + 1][p] = stage[b][p];
-      end
-    end
-    next_window = stage[SHIFT_BITS];
-
-    next_occupancy = occupancy + OCC_BITS'(accept_count) - OCC_BITS'(shift_amount);
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || pass_start)
-      occupancy <= '0;
-    else
-      occupancy <= next_occupancy;
-  end
-
-  always_ff @(posedge clk) begin
-    window <= next_window;
-  end
-
-  // ---------------------------------------------------------------------------
-  // History and output register
-  // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
-      for (int h = 0; h < HISTORY; h++)
-        history_valid[h] <= '0;
+      off        <= 2'd0;
+      reach      <= '0;
+      last_size  <= '0;
+      older_size <= '0;
     end
     else if (issue) begin
-      for (int h = 1; h < HISTORY; h++)
-        history_valid[h] <= history_valid[h - 1];
-      history_valid[0] <= transposed ? '0 : take;
+      off        <= off + 2'(size);
+      reach      <= 6'(last_size) + 6'(older_size) - 6'(off) + 6'(4 * consume);
+      last_size  <= size;
+      older_size <= last_size;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window
+  // ---------------------------------------------------------------------------
+  // Words leave from the front as they are used up. The tagger writes the
+  // word it holds into the open tail word or the next free one, placed after
+  // this cycle's shift.
+  entry_t               entry_next   [ENTRIES];
+  logic [ENTRIES-1:0]   present_next;
+  logic [USED_BITS-1:0] target_word;
+  entry_t               written      [FIELDS];
+
+  assign target_word = tail_open ? words_used - USED_BITS'(1) : words_used;
+
+  always_comb begin
+    for (int f = 0; f < FIELDS; f++) begin
+      written[f].column_end = write_end[f];
+      written[f].last       = write_last[f];
+      written[f].tag        = column_head[TAG_BITS-1:0] + TAG_BITS'(write_next[f]);
+      written[f].distance   = word_dist[f];
+      written[f].value      = word[32 * f + 16 +: 16];
+      written[f].row        = word_row[f];
+    end
+  end
+
+  // The write is merged for every shift amount first, so the late consume
+  // count only drives the final select.
+  always_comb begin
+    for (int w = 0; w < WORDS; w++) begin
+      for (int f = 0; f < FIELDS; f++) begin
+        entry_t candidate_entry   [CONSUME + 1];
+        logic   candidate_present [CONSUME + 1];
+        for (int n = 0; n <= CONSUME; n++) begin
+          if (w + n < WORDS) begin
+            if (write_mask[f] && target_word == USED_BITS'(w + n)) begin
+              candidate_entry[n]   = written[f];
+              candidate_present[n] = 1'b1;
+            end
+            else begin
+              candidate_entry[n]   = entry[FIELDS * (w + n) + f];
+              candidate_present[n] = present[FIELDS * (w + n) + f];
+            end
+          end
+          else begin
+            candidate_entry[n]   = entry[FIELDS * w + f];
+            candidate_present[n] = 1'b0;
+          end
+        end
+        entry_next[FIELDS * w + f]   = candidate_entry[0];
+        present_next[FIELDS * w + f] = candidate_present[0];
+        for (int n = 1; n <= CONSUME; n++) begin
+          if (consume == 2'(n)) begin
+            entry_next[FIELDS * w + f]   = candidate_entry[n];
+            present_next[FIELDS * w + f] = candidate_present[n];
+          end
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      for (int h = 1; h < HISTORY; h++)
-        history_row[h] <= history_row[h - 1];
-      for (int j = 0; j < LANES; j++)
-        history_row[0][j] <= window[j].row;
+    entry <= entry_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      present       <= '0;
+      words_used    <= '0;
+      tail_open     <= 1'b0;
+      blank_pending <= 1'b0;
+      blank_last    <= 1'b0;
+    end
+    else begin
+      present    <= present_next;
+      words_used <= words_used - USED_BITS'(consume) + USED_BITS'(write_any && !tail_open);
+      if (write_any)
+        tail_open <= !word_release;
+      if (blank_request) begin
+        blank_pending <= 1'b1;
+        blank_last    <= blank_request_last;
+      end
+      else if (blank_served) begin
+        blank_pending <= 1'b0;
+      end
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Output register
+  // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst || pass_start)
       group_valid <= 1'b0;
@@ -779,14 +849,23 @@ module sge_walker
   end
 
   always_ff @(posedge clk) begin
+    if (rst || pass_start)
+      ends_issued <= '0;
+    else if (issue)
+      ends_issued <= issue_blank ? LANES'(1) : take & lane_end;
+    else
+      ends_issued <= '0;
+  end
+
+  always_ff @(posedge clk) begin
     if (issue) begin
-      group_lane_valid <= head_blank ? '0 : take;
+      group_lane_valid <= issue_blank ? '0 : take;
       for (int j = 0; j < LANES; j++) begin
-        group_value[j] <= window[j].value;
-        group_row[j]   <= window[j].row;
-        group_x[j]     <= window[j].x;
+        group_value[j] <= lane[j].value;
+        group_row[j]   <= lane[j].row;
+        group_x[j]     <= transposed ? 16'd0 : column_x[lane[j].tag];
       end
-      group_column_end <= transposed && (head_blank ? window[0].column_end : |(take & ends_group));
+      group_column_end <= transposed && (issue_blank || |(take & lane_end));
       group_last       <= issue_last;
     end
   end
