@@ -253,9 +253,10 @@ its own domain. The effects of each are listed below.
 Reset         Minimum length     Effect
 ============  =================  ===================================================================
 core_rst_n    16 core_clk        All core_clk logic resets. The running job and every queued job
-                                 are dropped. JOBS_DONE, SCATTER_CYCLES, JOB_CYCLES and the BIST
-                                 record clear. The cfg side of every crossing resets too, so no job
-                                 is replayed. Weights, vectors and results in the SRAMs are kept,
+                                 are dropped. JOBS_DONE, SCATTER_CYCLES, JOB_CYCLES, IRQ_STATUS
+                                 and the BIST record clear, and CONTROL is kept. The cfg side of
+                                 every crossing resets too, so no job is replayed. A write or read
+                                 accepted on s_axil before the reset is still answered. Weights, vectors and results in the SRAMs are kept,
                                  and the partial sums are cleared after release.
 cfg_rst_n     8 cfg_clk          CONTROL and IRQ_STATUS reset, irq falls, JOBS_DONE clears. The
                                  core side of every crossing resets, so the running job and every

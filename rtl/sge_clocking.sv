@@ -19,6 +19,7 @@ module sge_clocking (
   output logic       core_rst,
   output logic       core_only_rst,
   output logic       cfg_rst,
+  output logic       cfg_only_rst,
   output logic [3:0] tile_rst
 );
 
@@ -112,7 +113,8 @@ module sge_clocking (
   end
 
   always_ff @(posedge clk_cfg) begin
-    cfg_rst <= !cfg_rst_n_sync || !core_rst_n_sync;
+    cfg_only_rst <= !cfg_rst_n_sync;
+    cfg_rst      <= !cfg_rst_n_sync || !core_rst_n_sync;
   end
 
 endmodule

@@ -58,16 +58,12 @@ module sge_engine
   logic                  core_rst;
   logic                  core_only_rst;
   logic                  cfg_rst;
+  logic                  cfg_only_rst;
   logic [3:0]            tile_rst;
   logic                  resets_released;
 
   logic                  stream_tready;
   logic                  stream_tvalid;
-  logic                  axil_awready;
-  logic                  axil_wready;
-  logic                  axil_bvalid;
-  logic                  axil_arready;
-  logic                  axil_rvalid;
 
   logic                  job_toggle;
   logic [2:0]            job_code;
@@ -165,6 +161,7 @@ module sge_engine
     .core_rst      (core_rst),
     .core_only_rst (core_only_rst),
     .cfg_rst       (cfg_rst),
+    .cfg_only_rst  (cfg_only_rst),
     .tile_rst      (tile_rst)
   );
 
@@ -173,16 +170,12 @@ module sge_engine
   // ---------------------------------------------------------------------------
   // Resets reach the logic through synchronizers. The raw reset pins also
   // close every handshake at once, so no transfer is taken in the cycles
-  // before the synchronized reset arrives.
+  // before the synchronized reset arrives. The register port applies them
+  // inside sge_registers.
   assign resets_released = core_rst_n && cfg_rst_n;
 
-  assign s_axis_tready  = stream_tready && resets_released;
-  assign m_axis_tvalid  = stream_tvalid && resets_released;
-  assign s_axil_awready = axil_awready && resets_released;
-  assign s_axil_wready  = axil_wready && resets_released;
-  assign s_axil_bvalid  = axil_bvalid && resets_released;
-  assign s_axil_arready = axil_arready && resets_released;
-  assign s_axil_rvalid  = axil_rvalid && resets_released;
+  assign s_axis_tready = stream_tready && resets_released;
+  assign m_axis_tvalid = stream_tvalid && resets_released;
 
   // ---------------------------------------------------------------------------
   // Input stream and vector buffer
@@ -450,22 +443,24 @@ module sge_engine
   sge_registers u_registers (
     .clk                (clk_cfg),
     .rst                (cfg_rst),
+    .cfg_only_rst       (cfg_only_rst),
+    .pins_released      (resets_released),
     .mbist_mode         (mbist_mode),
     .s_axil_awaddr      (s_axil_awaddr),
     .s_axil_awvalid     (s_axil_awvalid),
-    .s_axil_awready     (axil_awready),
+    .s_axil_awready     (s_axil_awready),
     .s_axil_wdata       (s_axil_wdata),
     .s_axil_wvalid      (s_axil_wvalid),
-    .s_axil_wready      (axil_wready),
+    .s_axil_wready      (s_axil_wready),
     .s_axil_bresp       (s_axil_bresp),
-    .s_axil_bvalid      (axil_bvalid),
+    .s_axil_bvalid      (s_axil_bvalid),
     .s_axil_bready      (s_axil_bready),
     .s_axil_araddr      (s_axil_araddr),
     .s_axil_arvalid     (s_axil_arvalid),
-    .s_axil_arready     (axil_arready),
+    .s_axil_arready     (s_axil_arready),
     .s_axil_rdata       (s_axil_rdata),
     .s_axil_rresp       (s_axil_rresp),
-    .s_axil_rvalid      (axil_rvalid),
+    .s_axil_rvalid      (s_axil_rvalid),
     .s_axil_rready      (s_axil_rready),
     .irq                (irq),
     .job_toggle         (job_toggle),

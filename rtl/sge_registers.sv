@@ -8,6 +8,8 @@ module sge_registers
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        cfg_only_rst,
+  input  logic        pins_released,
   input  logic        mbist_mode,
 
   input  logic [11:0] s_axil_awaddr,
@@ -64,6 +66,14 @@ module sge_registers
   logic        open;
   logic        ready;
 
+  logic        awready;
+  logic        wready;
+  logic        bvalid;
+  logic        arready;
+  logic        rvalid;
+  logic        write_answered;
+  logic        read_answered;
+
   logic        address_held;
   logic [11:0] write_address;
   logic        data_held;
@@ -111,28 +121,44 @@ module sge_registers
   assign queue_level = jobs_pushed - jobs_started;
 
   // ---------------------------------------------------------------------------
+  // Port gates
+  // ---------------------------------------------------------------------------
+  // A core reset keeps the channel state, since the master is reset only with
+  // cfg_rst_n, and holds a pending response until the ports open again. The
+  // raw reset pins gate the handshakes inside too, so no transfer the master
+  // did not see is taken before the synchronized reset arrives.
+  assign s_axil_awready = awready && pins_released;
+  assign s_axil_wready  = wready && pins_released;
+  assign s_axil_bvalid  = bvalid && open && pins_released;
+  assign s_axil_arready = arready && pins_released;
+  assign s_axil_rvalid  = rvalid && open && pins_released;
+
+  assign write_answered = s_axil_bvalid && s_axil_bready;
+  assign read_answered  = s_axil_rvalid && s_axil_rready;
+
+  // ---------------------------------------------------------------------------
   // Write channel
   // ---------------------------------------------------------------------------
   assign address_take      = s_axil_awvalid && s_axil_awready;
   assign data_take         = s_axil_wvalid && s_axil_wready;
-  assign perform           = address_held && data_held && !s_axil_bvalid;
+  assign perform           = address_held && data_held && !bvalid;
   assign address_held_next = (address_held && !perform) || address_take;
   assign data_held_next    = (data_held && !perform) || data_take;
-  assign bvalid_next       = perform || (s_axil_bvalid && !s_axil_bready);
+  assign bvalid_next       = perform || (bvalid && !write_answered);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      address_held   <= 1'b0;
-      data_held      <= 1'b0;
-      s_axil_awready <= 1'b0;
-      s_axil_wready  <= 1'b0;
-      s_axil_bvalid  <= 1'b0;
+    if (cfg_only_rst) begin
+      address_held <= 1'b0;
+      data_held    <= 1'b0;
+      awready      <= 1'b0;
+      wready       <= 1'b0;
+      bvalid       <= 1'b0;
     end else begin
-      address_held   <= address_held_next;
-      data_held      <= data_held_next;
-      s_axil_awready <= (open || core_ready) && !address_held_next;
-      s_axil_wready  <= (open || core_ready) && !data_held_next;
-      s_axil_bvalid  <= bvalid_next;
+      address_held <= address_held_next;
+      data_held    <= data_held_next;
+      awready      <= (open || core_ready) && !address_held_next;
+      wready       <= (open || core_ready) && !data_held_next;
+      bvalid       <= bvalid_next;
     end
   end
 
@@ -187,16 +213,22 @@ module sge_registers
   // An event and a clearing write in one cycle leave the bit set.
   assign irq_event = {bist_done && !bist_done_seen, stream_error_event, job_done_event};
 
+  // CONTROL belongs to the register domain alone. IRQ_STATUS holds the
+  // events that cross from the core, so either reset clears it.
+  always_ff @(posedge clk) begin
+    if (cfg_only_rst) begin
+      irq_enable <= 1'b0;
+    end else if (perform && write_control) begin
+      irq_enable <= write_data[0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      irq_enable     <= 1'b0;
       irq_status     <= '0;
       irq            <= 1'b0;
       bist_done_seen <= bist_done;
     end else begin
-      if (perform && write_control) begin
-        irq_enable <= write_data[0];
-      end
       if (perform && write_irq_status) begin
         irq_status <= (irq_status & ~write_data[2:0]) | irq_event;
       end else begin
@@ -211,7 +243,7 @@ module sge_registers
   // Read channel
   // ---------------------------------------------------------------------------
   assign read_take   = s_axil_arvalid && s_axil_arready;
-  assign rvalid_next = read_take || (s_axil_rvalid && !s_axil_rready);
+  assign rvalid_next = read_take || (rvalid && !read_answered);
 
   always_comb begin
     read_value = '0;
@@ -236,12 +268,12 @@ module sge_registers
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      s_axil_arready <= 1'b0;
-      s_axil_rvalid  <= 1'b0;
+    if (cfg_only_rst) begin
+      arready <= 1'b0;
+      rvalid  <= 1'b0;
     end else begin
-      s_axil_arready <= (open || core_ready) && !rvalid_next;
-      s_axil_rvalid  <= rvalid_next;
+      arready <= (open || core_ready) && !rvalid_next;
+      rvalid  <= rvalid_next;
     end
   end
 

@@ -459,6 +459,7 @@ module sge_engine_tb;
   endtask
 
   task automatic drop_expected();
+    out_mismatches = 0;
     out_queue_data.delete();
     out_queue_check.delete();
     out_queue_last.delete();
@@ -1454,9 +1455,11 @@ module sge_engine_tb;
     wait_idle();
 
     // Mid FORWARD
+    // The reset must fall inside the FORWARD, so the vector load ends first.
     load_job(J_LV, 1, IN_V1, VECTOR_BEATS);
     push_job(J_FW, 1);
-    core_cycles(100 + $urandom_range(1200));
+    while (in_queue_data.size() > 0) @(posedge core_clk);
+    core_cycles(16 + $urandom_range(1200));
     reset_kind(core, cfg, $urandom_range(4));
     expect_undefined(Y_BEATS);
     first_access_after_reset(J_RR, 0);
