@@ -1,0 +1,210 @@
+# =============================================================================
+# Makefile
+# Flow, bench and sign-off targets for sge_engine
+# =============================================================================
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+
+.DEFAULT_GOAL := all
+
+-include mk/*.mk
+
+# -----------------------------------------------------------------------------
+# Flow settings
+# -----------------------------------------------------------------------------
+NUM_CORES            ?= 8
+FLOW_WORK            := build/flow
+FLOW_STAMPS          := $(FLOW_WORK)/stamps
+FLOW_DONT_USE        := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*
+VERILOG_FILES        ?= $(sort $(wildcard rtl/*.sv))
+
+# The top reads the tile as its abstract only. With sge_tile.sv in its file
+# list, the front end hands the black box the tile's generate names as
+# parameters, which the abstract does not have.
+ENGINE_VERILOG_FILES := $(filter-out rtl/sge_tile.sv,$(VERILOG_FILES))
+
+TILE_CONFIG          := flow/sge_tile/config.mk
+TILE_SDC             ?= constraints/sge_tile.flow.sdc
+TILE_RESULTS         := $(FLOW_WORK)/results/asap7/sge_tile/base
+TILE_ABSTRACT_SOURCE ?= 3_place
+
+ENGINE_CONFIG        := flow/sge_engine/config.mk
+ENGINE_SDC           ?= constraints/sge_engine.flow.sdc
+ENGINE_RESULTS       := $(FLOW_WORK)/results/asap7/sge_engine/base
+
+# The platform assigns DONT_USE_CELLS outright, so it is only overridden from
+# the command line. DFFHQx4 has no scan twin and is kept out of synthesis.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
+         DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+TILE_FLOW   = $(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) SDC_FILE=$(TILE_SDC) \
+                VERILOG_FILES='$(VERILOG_FILES)'
+ENGINE_FLOW = $(ORFS) DESIGN_CONFIG=$(ENGINE_CONFIG) SDC_FILE=$(ENGINE_SDC) \
+                VERILOG_FILES='$(ENGINE_VERILOG_FILES)'
+
+# -----------------------------------------------------------------------------
+# Input digests
+# -----------------------------------------------------------------------------
+# A stage reruns when the digest of its inputs changes: its files, and the
+# settings lines of its sections of the design's config.mk. The digest file is
+# rewritten only when its content differs, so make sees a new time stamp only
+# then. Arguments: digest file, input files, config file, config sections.
+define flow_digest
+	@mkdir -p $(dir $(1))
+	@{ for file in $(2); do \
+	     if [ -f "$$file" ]; then sha256sum "$$file"; else echo "missing $$file"; fi; \
+	   done; \
+	   awk -v sections='$(4)' \
+	     '/^# -----/ { if (title != "") { keep = (title ~ sections); title = "" } else { ruled = 1 }; next } \
+	      ruled && /^# / { title = $$0; ruled = 0; next } \
+	      { ruled = 0; title = "" } \
+	      keep && !/^#/' $(3); \
+	   echo 'DONT_USE_CELLS=$(FLOW_DONT_USE)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+SYNTH_SECTIONS   := Sources|Libraries|Synthesis|Tile abstract
+FLOOR_SECTIONS   := Floorplan
+PLACE_SECTIONS   := Placement
+CTS_SECTIONS     := Clock tree
+ROUTE_SECTIONS   := Routing
+FINAL_SECTIONS   := Final
+
+.PHONY: FORCE
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Tile partition
+# -----------------------------------------------------------------------------
+TILE_STAMPS := $(FLOW_STAMPS)/sge_tile
+
+$(TILE_STAMPS)/synth.sum: FORCE
+	$(call flow_digest,$@,$(VERILOG_FILES) $(TILE_SDC),$(TILE_CONFIG),$(SYNTH_SECTIONS))
+
+$(TILE_STAMPS)/floorplan.sum: FORCE
+	$(call flow_digest,$@,$(TILE_SDC) flow/scripts/tile_outline.tcl flow/scripts/tile_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/report_utilization.tcl flow/scripts/tile_pdn.tcl,$(TILE_CONFIG),$(FLOOR_SECTIONS))
+
+$(TILE_STAMPS)/place.sum: FORCE
+	$(call flow_digest,$@,flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl,$(TILE_CONFIG),$(PLACE_SECTIONS))
+
+$(TILE_STAMPS)/cts.sum: FORCE
+	$(call flow_digest,$@,flow/scripts/post_cts.tcl,$(TILE_CONFIG),$(CTS_SECTIONS))
+
+$(TILE_STAMPS)/route.sum: FORCE
+	$(call flow_digest,$@,,$(TILE_CONFIG),$(ROUTE_SECTIONS))
+
+$(TILE_STAMPS)/final.sum: FORCE
+	$(call flow_digest,$@,,$(TILE_CONFIG),$(FINAL_SECTIONS))
+
+$(TILE_RESULTS)/1_synth.odb: $(TILE_STAMPS)/synth.sum
+	$(TILE_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_STAMPS)/floorplan.sum
+	$(TILE_FLOW) do-floorplan
+
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_STAMPS)/place.sum
+	$(TILE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb
+	$(TILE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_STAMPS)/cts.sum
+	$(TILE_FLOW) do-cts
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_STAMPS)/route.sum
+	$(TILE_FLOW) do-route
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb $(TILE_STAMPS)/final.sum
+	$(TILE_FLOW) do-finish
+	$(TILE_FLOW) do-gds
+
+# Each corner's view is written in a session of its own. With both corners
+# loaded, the fast view takes the slow clock-to-output and hides hold at the top.
+TILE_ABSTRACT := $(TILE_RESULTS)/sge_tile.lef $(TILE_RESULTS)/sge_tile_slow.lib $(TILE_RESULTS)/sge_tile_fast.lib
+
+$(TILE_ABSTRACT) &: $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb
+	$(TILE_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=slow
+	$(TILE_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=fast
+
+.PHONY: synth-tile floorplan-tile place-tile place-tile-detailed cts-tile route-tile tile abstract-tile
+synth-tile:          $(TILE_RESULTS)/1_synth.odb
+floorplan-tile:      $(TILE_RESULTS)/2_floorplan.odb
+place-tile:          $(TILE_RESULTS)/3_3_place_gp.odb
+place-tile-detailed: $(TILE_RESULTS)/3_place.odb
+cts-tile:            $(TILE_RESULTS)/4_cts.odb
+route-tile:          $(TILE_RESULTS)/5_route.odb
+tile:                $(TILE_RESULTS)/6_final.gds
+abstract-tile:       $(TILE_ABSTRACT)
+
+# -----------------------------------------------------------------------------
+# Engine top level
+# -----------------------------------------------------------------------------
+ENGINE_STAMPS := $(FLOW_STAMPS)/sge_engine
+
+$(ENGINE_STAMPS)/synth.sum: FORCE
+	$(call flow_digest,$@,$(ENGINE_VERILOG_FILES) $(ENGINE_SDC),$(ENGINE_CONFIG),$(SYNTH_SECTIONS))
+
+$(ENGINE_STAMPS)/floorplan.sum: FORCE
+	$(call flow_digest,$@,$(ENGINE_SDC) flow/scripts/engine_outline.tcl flow/scripts/engine_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/report_utilization.tcl flow/scripts/engine_pdn.tcl,$(ENGINE_CONFIG),$(FLOOR_SECTIONS))
+
+$(ENGINE_STAMPS)/place.sum: FORCE
+	$(call flow_digest,$@,flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl,$(ENGINE_CONFIG),$(PLACE_SECTIONS))
+
+$(ENGINE_STAMPS)/cts.sum: FORCE
+	$(call flow_digest,$@,flow/scripts/post_cts.tcl,$(ENGINE_CONFIG),$(CTS_SECTIONS))
+
+$(ENGINE_STAMPS)/route.sum: FORCE
+	$(call flow_digest,$@,,$(ENGINE_CONFIG),$(ROUTE_SECTIONS))
+
+$(ENGINE_STAMPS)/final.sum: FORCE
+	$(call flow_digest,$@,flow/scripts/engine_final.tcl,$(ENGINE_CONFIG),$(FINAL_SECTIONS))
+
+$(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_STAMPS)/synth.sum $(TILE_ABSTRACT)
+	$(ENGINE_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+
+$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_STAMPS)/floorplan.sum
+	$(ENGINE_FLOW) do-floorplan
+
+$(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_STAMPS)/place.sum
+	$(ENGINE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb
+	$(ENGINE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_STAMPS)/cts.sum
+	$(ENGINE_FLOW) do-cts
+
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_STAMPS)/route.sum
+	$(ENGINE_FLOW) do-route
+
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/5_route.odb $(ENGINE_STAMPS)/final.sum $(TILE_RESULTS)/6_final.gds
+	$(ENGINE_FLOW) do-finish
+	$(ENGINE_FLOW) do-gds
+
+ENGINE_ABSTRACT := $(ENGINE_RESULTS)/sge_engine.lef $(ENGINE_RESULTS)/sge_engine_slow.lib $(ENGINE_RESULTS)/sge_engine_fast.lib
+
+$(ENGINE_ABSTRACT) &: $(ENGINE_RESULTS)/6_final.gds
+	$(ENGINE_FLOW) do-generate_abstract CORNERS=slow
+	$(ENGINE_FLOW) do-generate_abstract CORNERS=fast
+
+.PHONY: synth-engine floorplan-engine place-engine place-engine-detailed cts-engine route-engine engine abstract-engine
+synth-engine:          $(ENGINE_RESULTS)/1_synth.odb
+floorplan-engine:      $(ENGINE_RESULTS)/2_floorplan.odb
+place-engine:          $(ENGINE_RESULTS)/3_3_place_gp.odb
+place-engine-detailed: $(ENGINE_RESULTS)/3_place.odb
+cts-engine:            $(ENGINE_RESULTS)/4_cts.odb
+route-engine:          $(ENGINE_RESULTS)/5_route.odb
+engine:                $(ENGINE_RESULTS)/6_final.gds
+abstract-engine:       $(ENGINE_ABSTRACT)
+
+# -----------------------------------------------------------------------------
+# Housekeeping
+# -----------------------------------------------------------------------------
+.PHONY: all clean-flow
+all: engine
+
+clean-flow:
+	rm -rf $(FLOW_STAMPS)
+	rm -rf $(foreach dir,results logs reports objects,$(FLOW_WORK)/$(dir))

@@ -1,0 +1,9 @@
+# =============================================================================
+# engine_final.tcl
+# Resistance for the power-only layers before the final report
+# =============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# (PSM-0021). Values are the extraction rules' sheet resistances.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

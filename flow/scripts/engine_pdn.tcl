@@ -1,0 +1,74 @@
+# =============================================================================
+# engine_pdn.tcl
+# Engine power grid from rails to the bump straps
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Supply nets
+# -----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Bump straps
+# -----------------------------------------------------------------------------
+# Bumps stand on a 50 um grid from (25, 25) um, alternating VDD and VSS, so
+# every bump row and column carries both nets. Each gets a VDD and VSS strap
+# pair on M8 (rows) and M9 (columns), both under the bump's pad.
+set core         [[ord::get_db_block] getCoreArea]
+set core_x0      [ord::dbu_to_microns [$core xMin]]
+set core_y0      [ord::dbu_to_microns [$core yMin]]
+set bump_pitch   50.0
+set bump_offset  25.0
+set strap_width  1.6
+set strap_space  4.8
+set pair_half    [expr { $strap_width + $strap_space / 2.0 }]
+set m8_offset    [expr { $bump_offset - $core_y0 - $pair_half }]
+set m9_offset    [expr { $bump_offset - $core_x0 - $pair_half }]
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_space -pitch $bump_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_space -pitch $bump_pitch -offset $m9_offset
+
+# Vias above M6 at the stock pitch break the deck's cut spacing (V6 and V8)
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# -----------------------------------------------------------------------------
+# Tiles
+# -----------------------------------------------------------------------------
+# A tile's supply pins are its M6 straps. M7 straps cross them and join the
+# bump straps above.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells sge_tile \
+  -halo {0.5 0.5 0.5 0.5}
+
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M7 M8}
+
+# -----------------------------------------------------------------------------
+# SRAM macros
+# -----------------------------------------------------------------------------
+# SRAM supply pins are M4 stripes across the macro, picked up by M5 straps.
+define_pdn_grid -name srams -voltage_domains CORE -macro \
+  -cells {fakeram_256x64 fakeram7_256x256} -halo {0.5 0.5 0.5 0.5}
+
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}

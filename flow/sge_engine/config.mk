@@ -1,0 +1,103 @@
+# =============================================================================
+# config.mk
+# Flow settings for the sge_engine top level
+# =============================================================================
+
+export PLATFORM               = asap7
+export DESIGN_NAME            = sge_engine
+export DESIGN_NICKNAME        = sge_engine
+
+# -----------------------------------------------------------------------------
+# Sources and constraints
+# -----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND     = slang
+export VERILOG_FILES         ?= $(filter-out rtl/sge_tile.sv,$(sort $(wildcard rtl/*.sv)))
+export SDC_FILE              ?= constraints/sge_engine.flow.sdc
+export FLOW_SDC_FILE          = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+export ASAP7_USE_VT           = LVT SLVT
+export CORNER                 = WC
+export CORNERS                = slow fast
+
+export TOP_MACROS             = fakeram_256x64 fakeram7_256x256
+export TOP_MACRO_LEFS         = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export TOP_MACRO_LIBS         = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY        = fake.*
+
+# The tile's SRAM wrappers are in the RTL file list, and the SystemVerilog
+# front end rejects their macros unless synthesis has the macros' Liberty.
+export TILE_MACROS            = fakeram7_256x32 fakeram_256x128 fakeregfile_128x64
+export TILE_MACRO_LIBS        = $(foreach m,$(TILE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# -----------------------------------------------------------------------------
+# Tile abstract
+# -----------------------------------------------------------------------------
+# The tile is a hardened macro. Its views come from the tile's own run, one
+# Liberty file per corner. Synthesis reads the slow view, which also keeps
+# sge_tile a black box.
+export TILE_RESULTS           = build/flow/results/asap7/sge_tile/base
+export ADDITIONAL_LEFS        = $(TOP_MACRO_LEFS) $(TILE_RESULTS)/sge_tile.lef
+export ADDITIONAL_LIBS        = $(TOP_MACRO_LIBS) $(TILE_MACRO_LIBS) $(TILE_RESULTS)/sge_tile_slow.lib
+export ADDITIONAL_GDS         = $(TILE_RESULTS)/6_final.gds
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(TILE_RESULTS)/sge_tile_slow.lib
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(TILE_RESULTS)/sge_tile_fast.lib
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# Same mapping as the tile: adders left to ABC's default script
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 0
+export SYNTH_HIERARCHICAL     = 0
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+export ENGINE_ASPECT_RATIO    = 1.5
+export ENGINE_WEST_STRIP      = 40
+export ENGINE_EAST_STRIP      = 55
+export ENGINE_CHANNEL         = 12
+export PRE_FLOORPLAN_TCL      = flow/scripts/engine_outline.tcl
+export POST_FLOORPLAN_TCL     = flow/scripts/engine_floorplan.tcl
+export SCAN_SWAP_TCL         ?= flow/scripts/scan_swap.tcl
+export POST_TAPCELL_TCL       = flow/scripts/report_utilization.tcl
+export PDN_TCL                = flow/scripts/engine_pdn.tcl
+export MACRO_PLACE_HALO       = 2 2
+# A row halo of 6 um in x removes the rows of the 12 um channel between the
+# tile columns, where rows would be under 14 um and get no tap.
+export MACRO_ROWS_HALO_X      = 6.0
+export MACRO_ROWS_HALO_Y      = 1.08
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+export IO_PLACER_H            = M4
+export IO_PLACER_V            = M5
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL  = flow/scripts/post_global_place.tcl
+export SCAN_STITCH_TCL       ?= flow/scripts/scan_stitch.tcl
+
+# Repair buffers long nets along straight lines, some of them over the tiles,
+# where no row lies within the legalizer's default reach (DPL-0036). They may
+# move as far as the spine or a strip.
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {200 160}
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# -----------------------------------------------------------------------------
+# Final
+# -----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL   = flow/scripts/engine_final.tcl

@@ -1,0 +1,11 @@
+run,date,commit,level,stage reached,cells,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+tile-01,2026-12-22,fee98d4 + working tree,tile,synthesis,45499,,,,,,,10810
+tile-02,2026-12-22,fee98d4 + working tree,tile,global placement,45158,53.76,-30.6,-1301.4,-12.4,,,21812
+tile-03,2026-12-22,fee98d4 + working tree,tile,detailed placement,44504,53.31,15.9,0.0,-13.6,,,22163
+tile-04,2026-12-22,fee98d4 + working tree,tile,detailed placement,45812,53.26,26.5,0.0,-12.1,,,22517
+engine-01,2026-12-22,fee98d4 + working tree,engine,synthesis (failed),,,,,,,,
+engine-02,2026-12-22,fee98d4 + working tree,engine,global placement,27950,79.06,-326.0,-680446.6,-13.3,,,127483
+engine-03,2026-12-22,fee98d4 + working tree,engine,global placement (detailed placement failed),28521,79.06,,,,,,127483
+engine-04,2026-12-22,fee98d4 + working tree,engine,detailed placement,28645,79.08,-206.8,-531102.0,-13.6,,,127483
+tile-05,2026-12-22,fee98d4 + working tree,tile,clock tree and repair,50740,,0.1,0.0,14.1,,,22517
+tile-06,2026-12-22,fee98d4 + working tree,tile,global placement,43569,53.39,48.6,0.0,-14.0,,,21870
