@@ -20,12 +20,17 @@ BENCH_BINARY   := $(BENCH_DIR)/obj/Vsge_engine_tb
 # -----------------------------------------------------------------------------
 BIST_A_FAULTS  := +sram_fault0=u_tile2.u_accumulator.g_bank[5].u_bank.u_ram:77:40:1:0 \
                   +sram_fault1=u_tile2.u_accumulator.g_bank[5].u_bank.u_ram:100:3:1:0 \
-                  +sram_fault2=u_output_buffer.u_ram:0:100:1:5100
+                  +sram_fault2=u_output_buffer.u_ram:0:100:1:5100 \
+                  +sram_fault3=u_tile2.u_walker.u_pointer_ram:200:5:0:0
 BIST_B_FAULTS  := +sram_fault0=u_tile3.u_walker.u_nonzero_even:3:7:1:30000 \
                   +sram_fault1=u_tile1.u_walker.u_pointer_ram:200:31:0:30000 \
                   +sram_fault2=u_tile2.u_accumulator.g_bank[7].u_bank.u_ram:5:60:0:30000
+BIST_C_FAULTS  := +sram_fault0=u_tile3.u_walker.u_nonzero_odd:129:100:0:0 \
+                  +sram_fault1=u_tile1.u_accumulator.g_bank[1].u_bank.u_ram:90:50:0:8000 \
+                  +sram_fault2=u_tile1.u_accumulator.g_bank[2].u_bank.u_ram:20:9:1:8000 \
+                  +sram_fault3=u_vector_buffer.u_half1:150:33:1:14000
 
-BENCH_RUNS     := workload transposed edges special traffic bist_a bist_b \
+BENCH_RUNS     := workload transposed edges special traffic bist_a bist_b bist_c \
                   reset_core reset_cfg reset_both shift
 
 bench_args_workload   := +test=workload
@@ -35,6 +40,7 @@ bench_args_special    := +test=special
 bench_args_traffic    := +test=traffic +seed=5
 bench_args_bist_a     := +test=bist_a $(BIST_A_FAULTS)
 bench_args_bist_b     := +test=bist_b $(BIST_B_FAULTS)
+bench_args_bist_c     := +test=bist_c $(BIST_C_FAULTS)
 bench_args_reset_core := +test=reset_core +seed=11
 bench_args_reset_cfg  := +test=reset_cfg +seed=12
 bench_args_reset_both := +test=reset_both +seed=13
@@ -77,6 +83,7 @@ bench: $(BENCH_BINARY)
 	    traffic)    args="$(bench_args_traffic)" ;; \
 	    bist_a)     args="$(bench_args_bist_a)" ;; \
 	    bist_b)     args="$(bench_args_bist_b)" ;; \
+	    bist_c)     args="$(bench_args_bist_c)" ;; \
 	    reset_core) args="$(bench_args_reset_core)" ;; \
 	    reset_cfg)  args="$(bench_args_reset_cfg)" ;; \
 	    reset_both) args="$(bench_args_reset_both)" ;; \

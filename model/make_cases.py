@@ -456,9 +456,11 @@ def bist_expectations():
     late_step = int((BIST_A_LATE_NS - BIST_A_START_NS) / PERIOD_NS)
     records = []
 
+    # Tile 2 fails first in bank 5 and later in its pointer RAM, a lower macro.
     def bist_a(active):
         return m.bist_record({
             33: [(77, 40, 1, 0), (100, 3, 1, 0)],
+            25: [(200, 5, 0, 0)],
             2:  [(0, 100, 1, active)],
         })
 
@@ -466,6 +468,7 @@ def bist_expectations():
     for active in range(1100, 2500, 50):
         assert bist_a(active) == expected
         assert m.march_first_failure(2, [(0, 100, 1, active)]) == (3, 0)
+    assert expected[1] == 25
     records.append(m.bist_record_word(*expected))
 
     records.append(m.bist_record_word(*m.bist_record({})))
@@ -475,6 +478,18 @@ def bist_expectations():
         14: [(200, 31, 0, 0)],
         35: [(5, 60, 0, 0)],
     })))
+
+    # bist_c: three runs, each with one more set of faults present from its
+    # start. Tile 3 alone, then tile 1 banks 1 and 2 with bank 1 failing
+    # later, then vector buffer half 1.
+    faults = {38: [(129, 100, 0, 0)]}
+    records.append(m.bist_record_word(*m.bist_record(faults)))
+    faults[18] = [(90, 50, 0, 0)]
+    faults[19] = [(20, 9, 1, 0)]
+    assert m.march_first_failure(19, faults[19]) < m.march_first_failure(18, faults[18])
+    records.append(m.bist_record_word(*m.bist_record(faults)))
+    faults[1] = [(150, 33, 1, 0)]
+    records.append(m.bist_record_word(*m.bist_record(faults)))
     return records
 
 
@@ -520,7 +535,7 @@ def main():
             print('%s: forward issue groups per tile %s' % (name, groups))
 
     write_hex(os.path.join(args.out, 'bist_out.hex'),
-              'Expected BIST_RECORD words: bist_a, clean run, bist_b.',
+              'Expected BIST_RECORD words: bist_a, clean run, bist_b, bist_c runs 1 to 3.',
               bist_expectations(), digits=8)
     write_hex(os.path.join(args.out, 'meta.hex'),
               'LANES the cases were generated for.', [lanes], digits=8)

@@ -177,7 +177,7 @@ module sge_engine_tb;
 
   logic [255:0] in_mem  [IN_BEATS];
   logic [255:0] out_mem [OUT_BEATS];
-  logic [31:0]  bist_mem [3];
+  logic [31:0]  bist_mem [6];
   logic [31:0]  meta_mem [1];
   string        data_set;
 
@@ -1372,6 +1372,56 @@ module sge_engine_tb;
     cfg_cycles(3);
     if (irq !== 1'b0)
       fail("irq high with IRQ_STATUS clear");
+
+    check_split_writes();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register writes with one phase trailing the other
+  // ---------------------------------------------------------------------------
+  task automatic write_split_expect(input logic [11:0] address, input logic [31:0] data,
+                                    input int aw_delay, input int w_delay,
+                                    input logic [1:0] want);
+    logic [1:0] resp;
+    bit         got;
+    longint     when;
+    axi_write_full(address, data, aw_delay, w_delay, 1'b0, resp, got, when);
+    if (resp !== want)
+      fail($sformatf("write 0x%08h to 0x%03h, address %0d and data %0d cycles late, answered %b, expected %b",
+                     data, address, aw_delay, w_delay, resp, want));
+  endtask
+
+  // A late data phase makes the write act on the address held since its
+  // handshake, a late address phase on the held data. The read-only writes
+  // carry IRQ_ENABLE and a FORWARD code, so a write that lands on CONTROL or
+  // JOB shows.
+  task automatic check_split_writes();
+    int          aw_delay  [3] = '{0, 0, 5};
+    int          w_delay   [3] = '{0, 5, 0};
+    logic [11:0] read_only [6] = '{A_ID, A_STATUS, A_JOBS_DONE, A_SCATTER, A_JOB_CYCLES,
+                                   A_BIST_RECORD};
+
+    for (int p = 0; p < 3; p++) begin
+      // CONTROL set and cleared
+      write_split_expect(A_CONTROL, 32'h1, aw_delay[p], w_delay[p], OKAY);
+      read_expect(A_CONTROL, 32'h1);
+      write_split_expect(A_CONTROL, 32'h0, aw_delay[p], w_delay[p], OKAY);
+      read_expect(A_CONTROL, 32'h0);
+
+      // Read-only registers
+      foreach (read_only[i])
+        write_split_expect(read_only[i], 32'(J_FW), aw_delay[p], w_delay[p], SLVERR);
+      read_expect(A_CONTROL, 32'h0);
+      read_expect(A_IRQ_STATUS, 32'h0);
+      wait_idle();
+
+      // JOB_DONE cleared by a write of one
+      read_job("DXZ read again", R_DXZ, DX_BEATS_OUT);
+      wait_idle();
+      read_expect(A_IRQ_STATUS, 32'h1);
+      write_split_expect(A_IRQ_STATUS, 32'h1, aw_delay[p], w_delay[p], OKAY);
+      read_expect(A_IRQ_STATUS, 32'h0);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1662,7 +1712,7 @@ module sge_engine_tb;
       fail("mbist_done or mbist_fail high before any BIST run");
 
     while ($realtime < 3000.0) @(posedge core_clk);
-    run_bist(1'b1, bist_mem[0], "with a tile fault in element 1 and a top fault later");
+    run_bist(1'b1, bist_mem[0], "with two tile 2 faults in element 1 and a top fault later");
 
     write_expect(A_CONTROL, 32'h1, OKAY);
     cfg_cycles(3);
@@ -1700,6 +1750,33 @@ module sge_engine_tb;
     run_bist(1'b1, bist_mem[2], "with faults in three tiles in element 1");
     core_cycles(20);
     run_bist(1'b1, bist_mem[2], "started again", 1'b1);
+    core_reset_with_mode(1'b1);
+    read_expect(A_BIST_RECORD, 0);
+  endtask
+
+  // Each run adds faults that appear once the run before has finished. Tile 3
+  // holds a stuck-at-0 bit from the start. Tile 1 banks 1 and 2 follow, with
+  // the lower macro failing later in element 1, and vector buffer half 1 last.
+  localparam real BIST_C_PAIR_NS   = 8000.0;
+  localparam real BIST_C_VECTOR_NS = 14000.0;
+
+  task automatic test_bist_c();
+    mbist_mode = 1'b1;
+    power_up_reset();
+    read_expect(A_BIST_RECORD, 0);
+    run_bist(1'b1, bist_mem[3], "with a stuck-at-0 fault in tile 3");
+    if ($realtime > BIST_C_PAIR_NS)
+      fail("first run ran into the time the tile 1 faults appear");
+
+    while ($realtime < BIST_C_PAIR_NS + 200.0) @(posedge core_clk);
+    core_reset_with_mode(1'b1);
+    run_bist(1'b1, bist_mem[4], "with tile 1 banks 1 and 2 failing in one element");
+    if ($realtime > BIST_C_VECTOR_NS)
+      fail("second run ran into the time the vector buffer fault appears");
+
+    while ($realtime < BIST_C_VECTOR_NS + 200.0) @(posedge core_clk);
+    core_reset_with_mode(1'b1);
+    run_bist(1'b1, bist_mem[5], "with a fault in vector buffer half 1");
     core_reset_with_mode(1'b1);
     read_expect(A_BIST_RECORD, 0);
   endtask
@@ -1786,6 +1863,7 @@ module sge_engine_tb;
       "traffic":    test_traffic();
       "bist_a":     test_bist_a();
       "bist_b":     test_bist_b();
+      "bist_c":     test_bist_c();
       "reset_core": test_reset(1'b1, 1'b0);
       "reset_cfg":  test_reset(1'b0, 1'b1);
       "reset_both": test_reset(1'b1, 1'b1);
