@@ -24,6 +24,11 @@ VERILOG_FILES        ?= $(sort $(wildcard rtl/*.sv))
 # parameters, which the abstract does not have.
 ENGINE_VERILOG_FILES := $(filter-out rtl/sge_tile.sv,$(VERILOG_FILES))
 
+# The tile reads only its own units, so a change at the top leaves it alone
+TILE_UNITS           := pkg fp32_add bf16_product bf16_mul lane sram_256x32 sram_256x128 \
+                        regfile_128x64 march tile_bist walker arbiter bank accumulator tile
+TILE_VERILOG_FILES   := $(sort $(foreach unit,$(TILE_UNITS),rtl/sge_$(unit).sv))
+
 TILE_CONFIG          := flow/sge_tile/config.mk
 TILE_SDC             ?= constraints/sge_tile.flow.sdc
 TILE_RESULTS         := $(FLOW_WORK)/results/asap7/sge_tile/base
@@ -40,7 +45,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 TILE_FLOW   = $(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) SDC_FILE=$(TILE_SDC) \
-                VERILOG_FILES='$(VERILOG_FILES)'
+                VERILOG_FILES='$(TILE_VERILOG_FILES)'
 ENGINE_FLOW = $(ORFS) DESIGN_CONFIG=$(ENGINE_CONFIG) SDC_FILE=$(ENGINE_SDC) \
                 VERILOG_FILES='$(ENGINE_VERILOG_FILES)'
 
@@ -81,7 +86,7 @@ FORCE:
 TILE_STAMPS := $(FLOW_STAMPS)/sge_tile
 
 $(TILE_STAMPS)/synth.sum: FORCE
-	$(call flow_digest,$@,$(VERILOG_FILES) $(TILE_SDC),$(TILE_CONFIG),$(SYNTH_SECTIONS))
+	$(call flow_digest,$@,$(TILE_VERILOG_FILES) $(TILE_SDC),$(TILE_CONFIG),$(SYNTH_SECTIONS))
 
 $(TILE_STAMPS)/floorplan.sum: FORCE
 	$(call flow_digest,$@,$(TILE_SDC) flow/scripts/tile_outline.tcl flow/scripts/tile_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/report_utilization.tcl flow/scripts/tile_pdn.tcl,$(TILE_CONFIG),$(FLOOR_SECTIONS))
@@ -122,10 +127,12 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb $(TILE_STAMPS)/final.su
 
 # Each corner's view is written in a session of its own. With both corners
 # loaded, the fast view takes the slow clock-to-output and hides hold at the top.
-TILE_ABSTRACT := $(TILE_RESULTS)/sge_tile.lef $(TILE_RESULTS)/sge_tile_slow.lib $(TILE_RESULTS)/sge_tile_fast.lib
+TILE_ABSTRACT := $(TILE_RESULTS)/sge_tile.lef $(TILE_RESULTS)/sge_tile_slow.lib $(TILE_RESULTS)/sge_tile_typ.lib \
+                 $(TILE_RESULTS)/sge_tile_fast.lib
 
 $(TILE_ABSTRACT) &: $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb
 	$(TILE_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=slow
+	$(TILE_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=typ
 	$(TILE_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=fast
 
 .PHONY: synth-tile floorplan-tile place-tile place-tile-detailed cts-tile route-tile tile abstract-tile

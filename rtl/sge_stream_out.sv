@@ -27,7 +27,10 @@ module sge_stream_out
   localparam int SLOTS = 3;
 
   logic [8:0]   remaining;
+  logic [8:0]   remaining_less;
+  logic         remaining_busy;
   logic [1:0]   slots;
+  logic         slots_free;
   logic         issue;
   logic         transfer;
   logic         arrive;
@@ -52,26 +55,42 @@ module sge_stream_out
   // A read is issued only against a free slot in the output register or the
   // skid buffer. A transfer in this cycle frees one, so the stream keeps one
   // beat per cycle.
-  assign transfer = m_axis_tvalid && m_axis_tready;
-  assign issue    = (remaining != 9'd0) && ((slots != 2'd0) || transfer);
+  // m_axis_tready arrives late in the cycle, so the count, its decrement and
+  // the two nonzero flags are prepared a cycle ahead and tready only selects.
+  assign transfer       = m_axis_tvalid && m_axis_tready;
+  assign issue          = remaining_busy && (slots_free || transfer);
+  assign remaining_less = remaining - 9'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      remaining  <= '0;
-      slots      <= 2'(SLOTS);
-      read_valid <= 1'b0;
-      read_last  <= 1'b0;
+      remaining      <= '0;
+      remaining_busy <= 1'b0;
+      slots          <= 2'(SLOTS);
+      slots_free     <= 1'b1;
+      read_valid     <= 1'b0;
+      read_last      <= 1'b0;
     end else begin
       if (start) begin
-        remaining <= transposed ? 9'(DX_BEATS) : 9'(DRAIN_BEATS / 4);
-        read_word <= '0;
+        remaining      <= transposed ? 9'(DX_BEATS) : 9'(DRAIN_BEATS / 4);
+        remaining_busy <= 1'b1;
+        read_word      <= '0;
       end else if (issue) begin
-        remaining <= remaining - 9'd1;
+        remaining      <= remaining_less;
+        remaining_busy <= remaining != 9'd1;
       end
       if (read_valid) begin
         read_word <= read_word + 8'd1;
       end
-      slots      <= slots - {1'b0, issue} + {1'b0, transfer};
+      case ({issue, transfer})
+        2'b01:   slots <= slots + 2'd1;
+        2'b10:   slots <= slots - 2'd1;
+        default: slots <= slots;
+      endcase
+      case ({issue, transfer})
+        2'b01:   slots_free <= 1'b1;
+        2'b10:   slots_free <= slots != 2'd1;
+        default: slots_free <= slots != 2'd0;
+      endcase
       read_valid <= issue && !start;
       read_last  <= remaining == 9'd1;
     end

@@ -75,3 +75,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
+
+# -----------------------------------------------------------------------------
+# Timing views
+# -----------------------------------------------------------------------------
+# The engine's sign-off reads a typical view of the tile beside the slow and
+# fast ones. It is written in a session of its own like the others.
+export TYP_LIB_FILES          = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

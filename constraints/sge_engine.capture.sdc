@@ -1,0 +1,31 @@
+# =============================================================================
+# sge_engine.capture.sdc
+# Engine constraints in scan capture mode
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+# The tester pulses the functional clocks at 100 MHz, cfg_clk still at half
+# that rate with its rising edges on core_clk's.
+set core_period 10000.0
+set cfg_period  20000.0
+set scan_budget 1600.0
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name cfg_clk  -period $cfg_period  [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+# Scan mode on through every pattern, so scan_out follows the chains
+set_case_analysis 1 [get_ports scan_mode]
+# Shift off for the capture pulse, so the roots stay on the functional clocks
+set_case_analysis 0 [get_ports scan_en]
+# Memory BIST off, so the SRAM wrappers serve the datapath
+set_case_analysis 0 [get_ports mbist_mode]
+
+source [file join [file dirname [info script]] sge_engine.ports.sdc]

@@ -1,0 +1,109 @@
+# =============================================================================
+# sge_engine.flow.sdc
+# Engine constraints for synthesis, placement and routing
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+set core_period 1111.0
+set cfg_period  2222.0
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name cfg_clk  -period $cfg_period  [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# scan_en, scan_mode and mbist_mode are left free, so shift and BIST paths
+# are timed on the functional clocks and get hold repair. scan_clk only
+# feeds the stagger line, whose taps sign-off times in shift mode.
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAM views are typical only, so their cells carry 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+
+# -----------------------------------------------------------------------------
+# Loads
+# -----------------------------------------------------------------------------
+# No driving cell is set, because the engine's timing views are written from
+# this file and write_timing_model would add the driver's delay to every arc.
+set_load 5 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Reference points
+# -----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set cfg  [at_mean_arrival cfg_clk]
+
+# -----------------------------------------------------------------------------
+# core_clk: stream in
+# -----------------------------------------------------------------------------
+set stream_in       [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set stream_in_ready [get_ports s_axis_tready]
+
+set_input_delay  {*}$core -max 500 $stream_in
+set_input_delay  {*}$core -min 0   $stream_in
+set_output_delay {*}$core -max 500 $stream_in_ready
+set_output_delay {*}$core -min 0   $stream_in_ready
+
+# -----------------------------------------------------------------------------
+# core_clk: stream out
+# -----------------------------------------------------------------------------
+set stream_out       [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set stream_out_ready [get_ports m_axis_tready]
+
+set_output_delay {*}$core -max 555 $stream_out
+set_output_delay {*}$core -min 0   $stream_out
+set_input_delay  {*}$core -max 555 $stream_out_ready
+set_input_delay  {*}$core -min 0   $stream_out_ready
+
+# -----------------------------------------------------------------------------
+# core_clk: BIST and scan ports
+# -----------------------------------------------------------------------------
+# Half the period, the functional budget of every port without its own.
+set half_core   [expr {0.5 * $core_period}]
+set test_inputs  [get_ports {scan_in[*] scan_en scan_mode mbist_mode}]
+set test_outputs [get_ports {scan_out[*] mbist_done mbist_fail}]
+
+set_input_delay  {*}$core -max $half_core $test_inputs
+set_input_delay  {*}$core -min 0          $test_inputs
+set_output_delay {*}$core -max $half_core $test_outputs
+set_output_delay {*}$core -min 0          $test_outputs
+
+# -----------------------------------------------------------------------------
+# cfg_clk: register port and interrupt
+# -----------------------------------------------------------------------------
+set register_in  [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
+                             s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
+set register_out [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid
+                             s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
+
+set_input_delay  {*}$cfg -max 900 $register_in
+set_input_delay  {*}$cfg -min 0   $register_in
+set_output_delay {*}$cfg -max 900 $register_out
+set_output_delay {*}$cfg -min 0   $register_out
+
+set_output_delay {*}$cfg -max [expr {0.5 * $cfg_period}] [get_ports irq]
+set_output_delay {*}$cfg -min 0                          [get_ports irq]
+
+# -----------------------------------------------------------------------------
+# Asynchronous inputs
+# -----------------------------------------------------------------------------
+# The resets and the BIST start enter two-flop synchronizers, so they carry
+# no budget. Each is bounded to one period of its own clock instead, with
+# clock latency ignored, so the synchronizer's settling time stays whole.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n mbist_start}]
+# cfg_rst_n is synchronized on cfg_clk, so it gets that clock's period
+set_max_delay -ignore_clock_latency $cfg_period  -from [get_ports cfg_rst_n]
+# An asynchronous edge may come at any time, so no hold check applies
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n mbist_start}]

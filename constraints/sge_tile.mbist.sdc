@@ -1,0 +1,23 @@
+# =============================================================================
+# sge_tile.mbist.sdc
+# Tile constraints in memory BIST mode
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+set clock_name   core_clk
+set clock_period 1111.0
+
+create_clock -name $clock_name -period $clock_period [get_ports clk]
+
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+# Shift off. The tile has no BIST mode pin, so BIST runs on the functional paths
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] sge_tile.ports.sdc]

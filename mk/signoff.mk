@@ -1,0 +1,87 @@
+# =============================================================================
+# signoff.mk
+# Sign-off runs, placed-design checks and the CI sequence
+# =============================================================================
+
+SIGNOFF        ?= signoff
+SIGNOFF_CORES  ?= 8
+SIGNOFF_OUT    := build/signoff
+
+TILE_PLACED    ?= build/flow/results/asap7/sge_tile/base/3_3_place_gp.odb
+ENGINE_NETLIST ?= build/flow/results/asap7/sge_engine/base/1_2_yosys.v
+
+.PHONY: lock signoff-bench bench-tile bench-engine early-tile early-engine \
+        signoff-tile signoff-engine check-placed check-floorplan ci
+
+# -----------------------------------------------------------------------------
+# Lock
+# -----------------------------------------------------------------------------
+lock:
+	$(SIGNOFF) lock
+
+# -----------------------------------------------------------------------------
+# Design and bench
+# -----------------------------------------------------------------------------
+bench-tile:
+	$(SIGNOFF) run signoff/sge_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/sge_tile.bench
+
+bench-engine:
+	$(SIGNOFF) run signoff/sge_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/sge_engine.bench
+
+signoff-bench: bench-tile bench-engine
+
+# -----------------------------------------------------------------------------
+# Constraints before routing
+# -----------------------------------------------------------------------------
+# The tile is judged on its placed database, with its taps and chains. The
+# engine is judged on its synthesized netlist, since CI does not place it.
+early-tile: $(TILE_PLACED)
+	$(SIGNOFF) run signoff/sge_tile.toml --early $(TILE_PLACED) -j $(SIGNOFF_CORES)
+
+early-engine: $(ENGINE_NETLIST)
+	$(SIGNOFF) run signoff/sge_engine.toml --early $(ENGINE_NETLIST) -j $(SIGNOFF_CORES)
+
+$(ENGINE_NETLIST): synth-engine
+
+# -----------------------------------------------------------------------------
+# Whole runs
+# -----------------------------------------------------------------------------
+signoff-tile:
+	$(SIGNOFF) run signoff/sge_tile.toml -j $(SIGNOFF_CORES)
+
+signoff-engine:
+	$(SIGNOFF) run signoff/sge_engine.toml -j $(SIGNOFF_CORES)
+
+# -----------------------------------------------------------------------------
+# Placed tile
+# -----------------------------------------------------------------------------
+check-placed: $(TILE_PLACED)
+	mkdir -p $(SIGNOFF_OUT)/check_placed
+	PLACED_DB=$(TILE_PLACED) PLACED_SDC=constraints/sge_tile.flow.sdc \
+	PLACED_MACROS="fakeram7_256x32 fakeram_256x128 fakeregfile_128x64" \
+	  openroad -no_init -no_splash -threads $(SIGNOFF_CORES) -exit scripts/check_placed.tcl \
+	  2>&1 | tee $(SIGNOFF_OUT)/check_placed/check_placed.log
+
+check-floorplan: $(TILE_PLACED)
+	TILE_DB=$(TILE_PLACED) TILE_CONFIG=flow/sge_tile/config.mk \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# -----------------------------------------------------------------------------
+# CI
+# -----------------------------------------------------------------------------
+# Every step runs even when an earlier one fails, so one landing shows all
+# its faults.
+CI_STEPS := bench-tile bench-engine place-tile check-placed early-tile early-engine check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=pass; passed=$$((passed + 1)); \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf 'ci: %-16s %-4s %5d s\n' $$step $$result $$(( $$(date +%s) - start )); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
