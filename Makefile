@@ -196,6 +196,12 @@ $(ENGINE_ABSTRACT) &: $(ENGINE_RESULTS)/6_final.gds
 	$(ENGINE_FLOW) do-generate_abstract CORNERS=slow
 	$(ENGINE_FLOW) do-generate_abstract CORNERS=fast
 
+# Functional setup slack at placement, with the scan paths left out
+.PHONY: slack-engine
+slack-engine: $(ENGINE_RESULTS)/3_place.odb $(TILE_ABSTRACT)
+	SLACK_ODB=$(ENGINE_RESULTS)/3_place.odb SLACK_TILE_LIB=$(TILE_RESULTS)/sge_tile_slow.lib \
+	  openroad -exit -no_init -no_splash scripts/functional_slack.tcl
+
 .PHONY: synth-engine floorplan-engine place-engine place-engine-detailed cts-engine route-engine engine abstract-engine
 synth-engine:          $(ENGINE_RESULTS)/1_synth.odb
 floorplan-engine:      $(ENGINE_RESULTS)/2_floorplan.odb

@@ -9,3 +9,5 @@ engine-03,2026-12-22,fee98d4 + working tree,engine,global placement (detailed pl
 engine-04,2026-12-22,fee98d4 + working tree,engine,detailed placement,28645,79.08,-206.8,-531102.0,-13.6,,,127483
 tile-05,2026-12-22,fee98d4 + working tree,tile,clock tree and repair,50740,,0.1,0.0,14.1,,,22517
 tile-06,2026-12-22,fee98d4 + working tree,tile,global placement,43569,53.39,48.6,0.0,-14.0,,,21870
+tile-07,2026-12-22,b66fb80,tile,detailed placement,43571,53.39,42.1,0.0,-14.0,,,21290
+engine-05,2026-12-22,b66fb80,engine,detailed placement,28261,78.95,-5.1,,-13.6,,,121761
