@@ -12,7 +12,8 @@ the requirements and the plan. They worked concrete cases through it and
 reported each fault with its failing case, and the plan was then fixed. A
 second review of the fixed plan added rows 11 to 13, which the interface
 document and the clock tree plan now settle. The findings are listed below.
-Tests and runs that have not been carried out yet are marked as planned.
+Bench runs named as run passed at commit b66fb80 (make bench). Tests and runs
+that have not been carried out yet are marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +65,9 @@ Tests and runs that have not been carried out yet are marked as planned.
        granted four cycles after the one before it to the same row takes that
        sum by forwarding.
      - Run: cycle model (python3 model/cycle_model.py --check), nearest
-       same-row grants four cycles apart at 3 to 6 lanes. Planned: bench run
-       repeat_rows with its loop assertion.
+       same-row grants four cycles apart at 3 to 6 lanes. Run: bench run
+       edges, one row repeated at distances of 1 to 8 groups, bit-exact. The
+       seven-cycle loop assertion stands in sge_bank.
    * - 5
      - A column of 2,048 nonzeros in rows 0 to 2,047 yields one group sum a
        cycle, but each add into the column sum waits three cycles on the one
@@ -75,8 +77,9 @@ Tests and runs that have not been carried out yet are marked as planned.
        joined as (a0 + a1) + a2 at the column end. The reference model
        follows the same order.
      - Run: cycle model, 799 cycles for that pass at four lanes against 1,821
-       with one partial. Planned: bench run transposed, bit-exact, with the
-       pass's cycles printed.
+       with one partial. Run: bench run transposed, bit-exact, with the job's
+       cycles printed (1,476 for its mix of one full column and short
+       columns).
    * - 6
      - Tile records reach sge_bist through two registered ports, so a tile
        macro failing three March steps before a top macro is recorded after
@@ -84,8 +87,9 @@ Tests and runs that have not been carried out yet are marked as planned.
      - Medium
      - All controllers start together and report their March element, and
        sge_bist keeps the smallest element and then the smallest macro number.
-     - Planned: bench run bist, with faults in a tile macro and a top macro a
-       few steps apart and in two tiles on one step.
+     - Run: bench runs bist_a (a tile macro and a top macro failing in
+       different elements), bist_b (three tiles failing in one element) and
+       bist_c (two macros of one tile in one element).
    * - 7
      - With eight banks the share of own peak falls to 52% at five lanes and
        46% at six, so a 55%-of-own-peak target fails there. At six lanes a
@@ -95,8 +99,8 @@ Tests and runs that have not been carried out yet are marked as planned.
        walker window holds three words at six lanes. A two-deep arbiter is
        added if the model shows under 2.3 at four lanes.
      - Run: cycle model at 3 to 6 lanes, 2.31 at four lanes, so the two-deep
-       arbiter is not added. Planned: bench run workload figure
-       scatter_nonzeros_per_cycle.
+       arbiter is not added. Run: bench run workload, figure
+       scatter_nonzeros_per_cycle 2.273.
    * - 8
      - A forward scatter takes about 890 cycles and the 64-bit drain 1,024,
        so back-to-back jobs deliver about 27% of peak while the scatter
@@ -105,7 +109,7 @@ Tests and runs that have not been carried out yet are marked as planned.
      - None to the width. Four values a cycle would need twelve reduction
        adders against the top's 16,000-cell estimate. The job-to-job rate is
        measured and published beside the scatter rate.
-     - Planned: bench run workload, figure job_nonzeros_per_cycle.
+     - Run: bench run workload, figure job_nonzeros_per_cycle 0.930.
    * - 9
      - At 1.25 times, a tile's macros alone draw about 1.35 W/mm2, and a top
        grid fed at one point per bump drops 2.7% at 1.6 W/mm2 against a 2.25%
@@ -124,8 +128,10 @@ Tests and runs that have not been carried out yet are marked as planned.
      - LANES is set from the first placed count and checked after the first
        clock tree and hold repair. The clock tree plan states how macro hold
        is met.
-     - Planned: cell counts at synthesis, placement and after hold repair,
-       recorded with the runs.
+     - Run: counts at synthesis and placement (runs tile-04, tile-07,
+       engine-05, recorded in runs/lanes.rst) and after the first tile clock
+       tree and hold repair (run tile-05, 10.8% more). Planned: the count
+       after hold repair at the engine.
    * - 11
      - m_axis data is due 1,111 - 555 - 33 = 523 ps after the port's clock
        edge, while registers balanced to the tiles are clocked at about
@@ -142,7 +148,9 @@ Tests and runs that have not been carried out yet are marked as planned.
      - Either reset clears both sides of every crossing and drops the jobs,
        the ports stall until both domains are ready, and each reset has a
        minimum length (interface, section "Resets").
-     - Planned: bench run resets.
+     - Run: bench runs reset_core, reset_cfg and reset_both, each reset alone
+       and together in mid-traffic, at minimum length from a random state,
+       and swept over every cycle of a JOB write crossing into core_clk.
    * - 13
      - Nothing cleared the partial sums, so a forward pass after a transposed
        pass added dy into y.
@@ -150,5 +158,6 @@ Tests and runs that have not been carried out yet are marked as planned.
      - Zeros are written behind the drain's last read, the banks are cleared
        after reset, BIST and a transposed pass, and dy is loaded again for
        each transposed pass (interface, section "Jobs").
-     - Planned: bench run jobs, FORWARD after TRANSPOSED and FORWARD after
-       LOAD_GRADIENT.
+     - Run: bench runs transposed (FORWARD after TRANSPOSED), special
+       (FORWARD after LOAD_GRADIENT) and traffic (LOAD_GRADIENT, TRANSPOSED,
+       then FORWARD gives W x only).
