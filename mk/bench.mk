@@ -24,7 +24,8 @@ BIST_A_FAULTS  := +sram_fault0=u_tile2.u_accumulator.g_bank[5].u_bank.u_ram:77:4
                   +sram_fault3=u_tile2.u_walker.u_pointer_ram:200:5:0:0
 BIST_B_FAULTS  := +sram_fault0=u_tile3.u_walker.u_nonzero_even:3:7:1:30000 \
                   +sram_fault1=u_tile1.u_walker.u_pointer_ram:200:31:0:30000 \
-                  +sram_fault2=u_tile2.u_accumulator.g_bank[7].u_bank.u_ram:5:60:0:30000
+                  +sram_fault2=u_tile2.u_accumulator.g_bank[7].u_bank.u_ram:5:60:0:30000 \
+                  +sram_fault3=u_tile0.u_accumulator.g_bank[7].u_bank.u_ram:20:33:0:40000
 BIST_C_FAULTS  := +sram_fault0=u_tile3.u_walker.u_nonzero_odd:129:100:0:0 \
                   +sram_fault1=u_tile1.u_accumulator.g_bank[1].u_bank.u_ram:90:50:0:8000 \
                   +sram_fault2=u_tile1.u_accumulator.g_bank[2].u_bank.u_ram:20:9:1:8000 \

@@ -284,6 +284,50 @@ def special_set(rng):
     for terms in cases:
         row_case(terms)
 
+    # Rows held to one bank, clear of the rows above and of the fuzz rows, so
+    # that one bank adder sees each sum. Bank 0 takes infinities met by large
+    # finite values and sums near the top of the range. Bank 4 takes a power
+    # of two meeting a product 2^24 times larger, a tie with no bits below it.
+    def bank_rows(bank):
+        return (r for r in range(1800, m.ROWS) if r % 8 == bank and r % 29 != 1)
+
+    big = p(0, 192, 57)
+    big_x = p(0, 128, 56)
+    top = [(0, 0x7F7F, ONE), (0, p(0, 255, 112), ONE), (0, p(0, 255, 104), ONE)]
+    bank0_cases = [
+        [(0, 0x7F80, ONE), (0, big ^ 0x8000, big_x)],
+        [(0, 0xFF80, ONE), (0, 0x7F7F, ONE)],
+        [(0, big ^ 0x8000, big_x), (0, 0x7F80, ONE)],
+        [(0, 0x7F7F, ONE), (0, 0xFF80, 0x3FC0)],
+        [(0, 0x7F80, ONE), (0, p(1, 128, 93), ONE)],
+        [(0, 0x7F80, ONE), (0, 0x7F80, 0x3FC0)],
+        [(0, 0xFF80, ONE), (0, 0xFF80, ONE)],
+        [(0, big, big_x), (0, big, big_x)],
+        [(0, big ^ 0x8000, big_x), (0, big ^ 0x8000, big_x)],
+        [(0, p(0, 128, 41), p(0, 128, 41))],
+        [(0, p(0, 128, 40), p(0, 128, 41)), (0, p(0, 128, 41), p(0, 128, 40))],
+        [(0, p(1, 192, 41), p(0, 128, 40)), (0, p(1, 128, 40), p(0, 128, 40))],
+        [(0, p(0, 128, 25), p(0, 128, 25))],
+        [(0, p(0, 192, 25), p(0, 128, 24)), (0, p(0, 128, 24), p(0, 128, 25))],
+        top,
+        top + [(0, p(0, 128, 96), ONE)],
+        top + [(0, p(0, 128, 95), ONE)],
+        [(0, w ^ 0x8000, xv) for _, w, xv in top] + [(0, p(1, 128, 96), ONE)],
+    ]
+    bank4_cases = [
+        [(0, ONE, ONE), (0, p(0, 128, 17), ONE)],
+        [(0, p(0, 128, -12), ONE), (0, p(0, 128, 12), ONE)],
+        [(0, p(1, 128, -47), ONE), (0, p(1, 192, -23), ONE)],
+        [(0, ONE, ONE), (0, p(1, 128, 17), ONE)],
+    ]
+    for bank, group in ((0, bank0_cases), (4, bank4_cases)):
+        rows = bank_rows(bank)
+        for terms in group:
+            row = next(rows)
+            used_rows.add(row)
+            for tile, w, xv in terms:
+                term(tile, row, w, xv)
+
     # Random bit patterns of every class in the remaining columns.
     fuzz_rows = [r for r in range(1, m.ROWS, 29) if r not in used_rows][:48]
     for tile in range(m.TILES):
@@ -473,11 +517,12 @@ def bist_expectations():
 
     records.append(m.bist_record_word(*m.bist_record({})))
 
-    records.append(m.bist_record_word(*m.bist_record({
+    bist_b_faults = {
         37: [(3, 7, 1, 0)],
         14: [(200, 31, 0, 0)],
         35: [(5, 60, 0, 0)],
-    })))
+    }
+    records.append(m.bist_record_word(*m.bist_record(bist_b_faults)))
 
     # bist_c: three runs, each with one more set of faults present from its
     # start. Tile 3 alone, then tile 1 banks 1 and 2 with bank 1 failing
@@ -490,6 +535,13 @@ def bist_expectations():
     records.append(m.bist_record_word(*m.bist_record(faults)))
     faults[1] = [(150, 33, 1, 0)]
     records.append(m.bist_record_word(*m.bist_record(faults)))
+
+    # bist_b, last run: tile 0 bank 7 joins in element 1 as its tile's only
+    # failing macro and is below every other failing macro.
+    bist_b_faults[13] = [(20, 33, 0, 0)]
+    expected = m.bist_record(bist_b_faults)
+    assert expected[1:3] == (13, 1)
+    records.append(m.bist_record_word(*expected))
     return records
 
 
@@ -535,7 +587,7 @@ def main():
             print('%s: forward issue groups per tile %s' % (name, groups))
 
     write_hex(os.path.join(args.out, 'bist_out.hex'),
-              'Expected BIST_RECORD words: bist_a, clean run, bist_b, bist_c runs 1 to 3.',
+              'Expected BIST_RECORD words: bist_a, clean run, bist_b, bist_c runs 1 to 3, bist_b last run.',
               bist_expectations(), digits=8)
     write_hex(os.path.join(args.out, 'meta.hex'),
               'LANES the cases were generated for.', [lanes], digits=8)

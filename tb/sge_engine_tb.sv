@@ -177,7 +177,7 @@ module sge_engine_tb;
 
   logic [255:0] in_mem  [IN_BEATS];
   logic [255:0] out_mem [OUT_BEATS];
-  logic [31:0]  bist_mem [6];
+  logic [31:0]  bist_mem [7];
   logic [31:0]  meta_mem [1];
   string        data_set;
 
@@ -1120,6 +1120,13 @@ module sge_engine_tb;
     load_job(J_LV, 1, IN_V1, VECTOR_BEATS);
     push_job(J_FW, 1);
     read_job("Y1", E_Y1, Y_BEATS);
+
+    // Loading over weights that a pass has just read must leave the partial
+    // sums untouched.
+    load_job(J_LW, 0, IN_W0, WEIGHT_BEATS);
+    push_job(J_FW, 1);
+    read_job("Y1 after a reload", E_Y1, Y_BEATS);
+
     load_job(J_LG, 0, IN_DY0, GRAD_BEATS);
     push_job(J_TR);
     read_job("DX0", E_DX0, DX_BEATS_OUT);
@@ -1729,6 +1736,10 @@ module sge_engine_tb;
     read_expect(A_STATUS, ST_READY);
   endtask
 
+  // The tile 0 bank 7 fault appears after the third run. It is the only
+  // failing macro of its tile and the lowest failing macro of the engine.
+  localparam real BIST_B_BANK_NS = 40000.0;
+
   task automatic test_bist_b();
     load_set("random");
     mbist_mode = 1'b1;
@@ -1750,6 +1761,12 @@ module sge_engine_tb;
     run_bist(1'b1, bist_mem[2], "with faults in three tiles in element 1");
     core_cycles(20);
     run_bist(1'b1, bist_mem[2], "started again", 1'b1);
+    if ($realtime > BIST_B_BANK_NS)
+      fail("second faulty run ran into the time the tile 0 bank 7 fault appears");
+
+    while ($realtime < BIST_B_BANK_NS + 200.0) @(posedge core_clk);
+    core_reset_with_mode(1'b1);
+    run_bist(1'b1, bist_mem[6], "with tile 0 bank 7 failing first in element 1");
     core_reset_with_mode(1'b1);
     read_expect(A_BIST_RECORD, 0);
   endtask
