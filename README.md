@@ -32,8 +32,9 @@ commit that gave it. Targets without a measurement are open.
 |---|---|---|---|
 | Scatter rate, slowest tile | at least 2.2 nonzeros per cycle | 2.273 | bench workload, b66fb80 |
 | Job-to-job rate | reported only | 0.930 nonzeros per cycle | bench workload, b66fb80 |
-| Testbench | every run passes | 12 of 12 runs pass | make bench, b66fb80 |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | signoff --only mutants, f9b1bae |
+| Testbench | every run passes | 12 of 12 runs pass | make bench, 05bb494 |
+| Mutants, engine | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | signoff --only mutants, 05bb494 |
+| Mutants, tile | 26 of 30, and 14 of 20 in control | 28 of 30, 15 of 20 | signoff --only mutants, 05bb494 |
 | Tile setup slack at SS | no worse than -55 ps at placement | +42.1 ps | tile-07, b66fb80 |
 | Engine setup slack at SS, functional paths | no worse than -55 ps at placement | -5.1 ps (core_clk registers +11.3 ps) | engine-05, b66fb80 |
 | Engine setup slack, all paths in the flow SDC | shift paths belong to shift mode | -235.9 ps (scan paths timed at 900 MHz) | engine-05, b66fb80 |
@@ -62,7 +63,34 @@ What is open: the cell count, which is about 1.7 times the plan's 120,000
 levels; IR drop, hold in shift and capture, insertion delay and skew; the
 project's own scripts for flat timing, stagger spacing, the chain flush and
 the four-state simulation; coverage in CI; the integration notes and hand-off
-views. signoff/pending lists the sign-off items that are known to fail.
+views. signoff/pending is empty because every check that CI runs passes; the
+whole sign-off run has not been made, so its failures are not listed yet.
+
+## Known weaknesses
+
+These were found by reasoning, probes or runs, and none is fixed yet.
+
+- The flow SDC leaves scan_en free, so it times the top's scan segments and
+  hops at 900 MHz (-235.9 ps in engine-05) and repair spends effort on them.
+- The walker's deepest path is about 14 gates, through a select net of about
+  320 loads before buffering. It met timing at placement, but it is the
+  tile's weakest path after the adders.
+- The top's BIST result waits a fixed 8 cycles after start before reading the
+  tiles' done levels, and its job control a fixed 15 cycles after a reset or
+  BIST before reading tile status. Both rest on the tile's port latency.
+- The reduction writes the output buffer's data register field by field while
+  the macro captures the previous word at the same edge, so it relies on hold
+  repair at the macro's inputs.
+- With input budgets counted from a zero minimum delay, s_axis data may change
+  before an early-branch port register is clocked. The clock tree plan must
+  settle this with the stream output case of the design review.
+- Six mutants survive that no port shows before scan insertion or that change
+  only timing: scan_out and the delay line (the tiles' scan outputs are tied
+  low in the RTL), the output buffer's chip enable while idle, the arbiter's
+  round-robin pointer, bit 7 of a bank adder's product operand and one bit of
+  a tile command compare.
+- Only LANES = 4 runs in the engine bench. The walker's unit runs covered 3 to
+  6 lanes, and at 5 and 6 lanes its one word a cycle caps the rate.
 
 ## Documents
 
