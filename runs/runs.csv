@@ -11,3 +11,4 @@ tile-05,2026-12-22,fee98d4 + working tree,tile,clock tree and repair,50740,,0.1,
 tile-06,2026-12-22,fee98d4 + working tree,tile,global placement,43569,53.39,48.6,0.0,-14.0,,,21870
 tile-07,2026-12-22,b66fb80,tile,detailed placement,43571,53.39,42.1,0.0,-14.0,,,21290
 engine-05,2026-12-22,b66fb80,engine,detailed placement,28261,78.95,-5.1,,-13.6,,,121761
+tile-08,2026-12-22,b66fb80,tile,detailed route,47981,,0.9,0.0,14.7,0,0,21290
