@@ -23,8 +23,8 @@ Global route overflow          --           0              --
 
 The first tree column is before the repair that post_cts.tcl runs with the
 SDC read again. After repair the tile has 47,981 cells (taps left out), 10.1%
-more than at placement, most of them hold buffers on the SRAM inputs and the
-shift paths. Global routing used at most 36% of any layer (M2).
+more than at placement, mostly the hold buffers counted above. Where they
+sit (SRAM inputs or shift paths) was not read. Global routing used at most 36% of any layer (M2).
 
 ::
 
