@@ -21,9 +21,10 @@ edge that faces the spine.
 ## Status
 
 The design is not signed off. The RTL is complete at full size and passes its
-self-checking testbench, and both levels are placed at 900 MHz. Clock trees,
-routing, GDS and the whole sign-off run have not been done yet, so every
-layout figure below comes from placement with ideal clocks.
+self-checking testbench, and both levels are placed at 900 MHz. The tile has
+had one clock tree and route (tile-08); the engine has not, and GDS and the
+whole sign-off run have not been made at either level, so most layout figures
+below come from placement with ideal clocks.
 
 The table compares each target with the latest measurement, with the run and
 commit that gave it. Targets without a measurement are open.
@@ -39,6 +40,7 @@ commit that gave it. Targets without a measurement are open.
 | Engine setup slack at SS, functional paths | no worse than -55 ps at placement | -5.1 ps (core_clk registers +11.3 ps) | engine-05, b66fb80 |
 | Engine setup slack, all paths in the flow SDC | shift paths belong to shift mode | -235.9 ps (scan paths timed at 900 MHz) | engine-05, b66fb80 |
 | Tile outline | 1.2:1 at 54% utilization | 1.200, 53.9% at floorplan | tile-07, b66fb80 |
+| Tile route | no overflow, no router violation | 0 overflow, 0 violations; +0.9 ps setup, +14.7 ps hold at global route | tile-08, b66fb80 |
 | Engine outline | 1.5:1 | 1.499 (437.184 x 291.600 um) | engine-05, b66fb80 |
 | Channels between tiles | at most 12 um | 11.98 and 11.66 um | check_floorplan, engine-04 |
 | Scan chains | 16, lengths within 5% | 16, 1,984 to 1,989 flops | scan_report, engine-04 |
