@@ -48,7 +48,7 @@ commit that gave it. Targets without a measurement are open.
 | Cell count | about 120,000 for the engine | 202,545 as placed (4 x 43,571 + 28,261) | tile-07 and engine-05 |
 | SRAM macros | 47 | 47 | design |
 | core_clk insertion delay | at most 595 ps | not measured | open |
-| Skew across the hierarchy | at most 100 ps | not measured (tile tree alone: 136.5 ps, tile-05) | open |
+| Skew across the hierarchy | at most 100 ps | not measured (tile tree alone: 94.3 ps at global route, tile-08) | open |
 | Hold in shift and capture, SS and FF | closed | not run | open |
 | Static IR drop | tile 0.4%, top 2.0% of the supply | not run | open |
 | Stagger spacing between groups at FF | at least 250 ps | not run | open |
