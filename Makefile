@@ -142,6 +142,12 @@ $(TILE_ABSTRACT) &: $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb
 	python3 scripts/split_supply_pins.py $(TILE_RESULTS)/sge_tile.lef --macro sge_tile --length 2.7 \
 	  --centre VDD=1.058 --centre VSS=0.866 -o $(TILE_RESULTS)/sge_tile.lef
 
+# Mean early clock arrival at the routed tile's registers at SS, which the
+# engine's ENGINE_TILE_LATENCY_PS follows (scripts/tile_latency.tcl)
+.PHONY: tile-latency
+tile-latency: $(TILE_RESULTS)/6_final.odb
+	$(TILE_FLOW) run RUN_SCRIPT=scripts/tile_latency.tcl RUN_LOG_NAME_STEM=tile_latency CORNERS=slow
+
 .PHONY: synth-tile floorplan-tile place-tile place-tile-detailed cts-tile route-tile tile abstract-tile
 synth-tile:          $(TILE_RESULTS)/1_synth.odb
 floorplan-tile:      $(TILE_RESULTS)/2_floorplan.odb
