@@ -108,12 +108,13 @@ export CTS_BUF_LIST           = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f
 # to -213 ps, and hold repair took 6,177 buffers (engine-11).
 export CTS_BUF_DISTANCE       = 60
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = flow/scripts/post_cts.tcl
+export POST_CTS_TCL           = flow/scripts/engine_post_cts.tcl
 
 # Mean early arrival at the tile's registers from its clock pin, at SS with
-# extracted parasitics (123 ps in the routed tile-08), which the top cannot
-# see in the tile's views. Groups are balanced with one delay cell at a time.
-export ENGINE_TILE_LATENCY_PS = 123
+# extracted parasitics, which the top cannot see in the tile's views
+# (make tile-latency: 168.7 ps on tile-13, from 150.1 to 187.5 ps; tile-08's
+# tree gave 123 ps). Groups are balanced with one delay cell at a time.
+export ENGINE_TILE_LATENCY_PS = 169
 export ENGINE_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 # The tile keeps 15 ps for the 4 to 6 ps that its hold loses in flat timing.
 # The top is signed off as it is timed here.
