@@ -498,6 +498,13 @@ check_antennas
 log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+
+# A route with violations leaves the stage undone. engine-13's ECO ended
+# with 186 of them in the spine, after a second route that DRT-1231 started.
+if { $violations > 0 } {
+  write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
+  error "eco: $violations router violations, see $drc_report; the database is 5_4_eco_failed.odb"
+}
 write_db $::env(RESULTS_DIR)/5_route.odb
 
 set after_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
