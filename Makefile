@@ -179,7 +179,7 @@ $(ENGINE_STAMPS)/cts.sum: FORCE | $(TILE_ABSTRACT)
 	$(call flow_digest,$@,flow/scripts/pre_cts.tcl flow/scripts/engine_post_cts.tcl $(filter %.lib,$(TILE_ABSTRACT)),$(ENGINE_CONFIG),$(CTS_SECTIONS))
 
 $(ENGINE_STAMPS)/route.sum: FORCE
-	$(call flow_digest,$@,flow/scripts/engine_pre_grt.tcl $(if $(filter 1,$(ENGINE_ECO)),flow/scripts/engine_eco.tcl),$(ENGINE_CONFIG),$(ROUTE_SECTIONS))
+	$(call flow_digest,$@,flow/scripts/engine_pre_grt.tcl $(if $(filter 1,$(ENGINE_ECO)),flow/scripts/engine_eco.tcl flow/scripts/engine_eco_reroute.tcl),$(ENGINE_CONFIG),$(ROUTE_SECTIONS))
 
 $(ENGINE_STAMPS)/final.sum: FORCE
 	$(call flow_digest,$@,flow/scripts/engine_final.tcl,$(ENGINE_CONFIG),$(FINAL_SECTIONS))
@@ -202,9 +202,11 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_STAMPS)/cts.
 # Post-route ECO, with ENGINE_ECO=1: it reads the router's 5_3_fillcell.odb
 # and writes 5_route.odb, which do-finish takes. The router's copy of
 # 5_route.odb is removed first, so that a failed ECO leaves the stage undone.
-# Its first session only extracts the routed layout. It is off by default:
-# on engine-13 its detailed route left 186 violations in the spine, and
-# engine-13 was finished from the router's database.
+# Its first session only extracts the routed layout, and its last routes
+# every net again where the ECO's own route left violations. It is off by
+# default: on engine-13 the ECO's route left 186 violations in the spine,
+# and engine-13 was finished and signed off from the router's database. A
+# whole detailed route then cleared them; that layout was not signed off.
 ENGINE_ECO ?= 0
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_STAMPS)/route.sum
@@ -213,6 +215,7 @@ ifeq ($(ENGINE_ECO),1)
 	rm $@
 	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract
 	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco_reroute.tcl RUN_LOG_NAME_STEM=5_5_eco_reroute
 endif
 
 $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds &: $(ENGINE_RESULTS)/5_route.odb $(ENGINE_STAMPS)/final.sum $(TILE_RESULTS)/6_final.gds

@@ -499,13 +499,15 @@ log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# A route with violations leaves the stage undone. engine-13's ECO ended
-# with 186 of them in the spine, after a second route that DRT-1231 started.
-if { $violations > 0 } {
-  write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
-  error "eco: $violations router violations, see $drc_report; the database is 5_4_eco_failed.odb"
-}
-write_db $::env(RESULTS_DIR)/5_route.odb
+# The patched database goes to the reroute session (engine_eco_reroute.tcl),
+# which writes 5_route.odb: directly where this route ended clean, after a
+# whole detailed route from the guides where it did not. engine-13's ECO
+# ended with 186 violations in the spine, after a second route that DRT-1231
+# started.
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+set marker [open $::env(RESULTS_DIR)/5_4_eco.violations w]
+puts $marker $violations
+close $marker
 
 set after_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 extract_spef $after_spef

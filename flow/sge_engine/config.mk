@@ -103,9 +103,9 @@ export PRE_CTS_TCL            = flow/scripts/pre_cts.tcl
 export CTS_BUF_LIST           = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 # Buffers every 60 um along the tree's long branches. Without them one
 # branch from the spine's centre to the east strip carried 119 ps of wire
-# between two buffers (engine-10). With them the top's mean early arrival
-# fell from 390 to 359 ps and the worst setup slack before repair from -291
-# to -213 ps, and hold repair took 6,177 buffers (engine-11).
+# between two buffers (engine-10). With them the top's mean early arrival at
+# the fast corner fell from 390 to 359 ps and the worst setup slack before
+# repair from -291 to -213 ps, and hold repair took 6,177 buffers (engine-11).
 export CTS_BUF_DISTANCE       = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/scripts/engine_post_cts.tcl

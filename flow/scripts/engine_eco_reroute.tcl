@@ -1,0 +1,49 @@
+# =============================================================================
+# engine_eco_reroute.tcl
+# The ECO's database to 5_route.odb, with a whole detailed route where the
+# ECO's own route left violations
+# =============================================================================
+# On engine-13 the ECO's route of its 1,084 changed nets ended with 186
+# violations in the spine. A detailed route of every net from the guides on
+# that database (fillers removed, the ECO's cells in place) ended with none
+# at its first pass, in about ten minutes. Its timing was not signed off.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_route.sdc
+
+set marker $::env(RESULTS_DIR)/5_4_eco.violations
+if { ![file exists $marker] } {
+  error "eco reroute: $marker is missing"
+}
+set file [open $marker]
+set violations [string trim [read $file]]
+close $file
+
+if { $violations > 0 } {
+  puts "eco reroute: the ECO left $violations router violations, routing every net again"
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  set drc_report $::env(REPORTS_DIR)/5_5_eco_reroute_drc.rpt
+  remove_fillers
+  log_cmd detailed_route {*}$route_args -output_drc $drc_report -verbose 1
+  set left 0
+  if { [file exists $drc_report] } {
+    set report [open $drc_report]
+    set left [regexp -all -line {^violation type} [read $report]]
+    close $report
+  }
+  if { ![design_is_routed] || $left > 0 } {
+    error "eco reroute: $left router violations left, see $drc_report"
+  }
+  log_cmd filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+}
+write_db $::env(RESULTS_DIR)/5_route.odb
