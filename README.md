@@ -21,14 +21,26 @@ spine.
 ## Status
 
 The design is not signed off as a whole. The tile is: its whole run
-(tile-12, a rebuild of tile-11 from the committed files with equal figures)
-is SIGNOFF PASS with 27 checks passed. The engine is not yet: its last whole
-run (engine-12, commit cd80dad) is SIGNOFF OPEN with 26 checks passed, DRC,
-LVS, routing and IR drop clean, and only slack, clocks and electrical open,
-each in signoff/pending with its figure. The project's own clock report,
-stagger spacing and flat timing checks still fail on it. Each whole run's
-figures are in runs/signoff.csv, and the figures below come from the runs
-named in the table.
+(tile-13, a rebuild of tile-12 on a new machine, commit 61803e5, with equal
+figures) is SIGNOFF PASS with 27 checks passed. The engine is not yet: its
+last whole run (engine-13, commit 702b346) is SIGNOFF OPEN with 26 checks
+passed, DRC, LVS, routing and IR drop clean, and only slack, clocks and
+electrical open, each in signoff/pending with its figure. The project's own
+clock report, stagger spacing and flat timing checks still fail on it. Each
+whole run's figures are in runs/signoff.csv, and the figures below come from
+the runs named in the table.
+
+engine-13 balanced the top's clock groups at the slow corner (the flow had
+read fast-corner arrivals) with the tile's measured latency, which cut the
+skew across the hierarchy from 183.0 to 171.5 ps and the shift-mode hold
+miss from -46.9 to -0.7 ps. The latest register's insertion delay rose from
+778.4 to 817.6 ps, its top tree put the register port's gate flops later
+against the mean, and its setup misses at the AXI4-Lite outputs and
+m_axis_tready grew (runs/engine-13.rst). The flow's post-route ECO fixed
+every hold miss and all but 6 slew misses on engine-13, but its route left
+router violations, so engine-13 was signed off without it; a whole
+detailed route afterwards cleared them, and the ECO now ends with that
+route (ENGINE_ECO=1), not yet signed off.
 
 The first full pass took both levels through clock tree, routing and GDS and
 ran every sign-off check at each level (tile-10, engine-09). The second pass
@@ -80,35 +92,35 @@ The engine's outline follows from the tile's size, the 12 um channels and the
 | Testbench | every run passes | 12 of 12 runs pass | make bench, 5d84bca |
 | Coverage | 90% lines and branches | tile 100% and 100%, engine 100% and 99.84% | signoff coverage, CI at 5d84bca |
 | Mutants, tile | 26 of 30, and 14 of 20 in control | 28 of 30, 15 of 20 | tile-10 sign-off |
-| Mutants, engine | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | engine-12 sign-off |
-| Tile sign-off, whole run | every check passes | SIGNOFF PASS, 27 checks | tile-11, tile-12 |
+| Mutants, engine | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | engine-13 sign-off |
+| Tile sign-off, whole run | every check passes | SIGNOFF PASS, 27 checks | tile-11, tile-12, tile-13 |
 | Tile slack, four modes, SS and FF | not negative | setup +3.0 ps (SS), hold +10.4 ps (FF) | tile-11 sign-off |
 | Tile clocks | sign-off's clock checks | pass: latency 202.6 ps, skew 41.4 ps, clock slew 44.0 ps against 60 ps | tile-11 sign-off |
 | Tile IR drop, functional workload | 0.4% | 0.206% on VDD, 0.227% on VSS at 88.7 mW | tile-11 sign-off |
 | Tile IR drop, shift workload | 0.4% | 0.066% at 25.0 mW | tile-11 sign-off, shift variant |
 | Tile DRC and LVS | pass | pass | tile-11 sign-off |
 | Tile cells | size check | 45,126 synthesized, 47,075 placed at the end | tile-11 |
-| Engine top cells | size check | 27,660 synthesized, 37,031 placed at the end (tree, 6,309 hold buffers after the tree and 865 after global routing) | engine-12 sign-off |
-| Cell count | about 120,000 for the engine | 191,232 at all levels as sign-off counts them | engine-12 sign-off |
+| Engine top cells | size check | 27,660 synthesized, 37,496 placed at the end (tree, 6,329 hold buffers after the tree and 1,312 after global routing) | engine-13 sign-off |
+| Cell count | about 120,000 for the engine | 191,232 at all levels as sign-off counts them | engine-13 sign-off |
 | SRAM macros | 47 | 47 | design |
 | SLVT share, tile | at most 28% per level | 5.93% | check-vt, tile-12 |
-| Scan chains | 16, lengths within 5% | 1,880 or 1,881 flops; segments 374 in each tile, 383 or 384 in the top | check-floorplan and stitch log, engine-12 |
-| Engine sign-off, whole run | every check passes | SIGNOFF OPEN, 26 checks pass; slack, clocks and electrical open (signoff/pending) | engine-12, cd80dad |
-| Engine setup slack at SS | not negative | -50.8 ps in func and mbist (AXI4-Lite ready outputs), +241.1 ps in shift | engine-12 sign-off |
-| Engine hold slack | not negative | -46.9 ps (shift, SS), -13.1 ps (func, FF, 128 endpoints) | engine-12 sign-off |
-| Engine gate simulation | every run on both netlists | 24 of 24, BIST runs with planted faults included | engine-12 sign-off |
-| Engine DRC and LVS | pass | pass | engine-12 sign-off |
-| Engine router violations | none | 0 | engine-12 sign-off |
-| core_clk insertion delay | at most 595 ps | 778.4 ps (late, a sequencer register) | clock-report, engine-12 |
-| Skew across the hierarchy | at most 100 ps | 183.0 ps (595.4 to 778.4 ps) | clock-report, engine-12 |
-| Stagger spacing at FF | at least 250 ps | 79.6 ps between groups 0 and 1 | stagger-spacing, engine-12 |
-| Flat timing | not negative | func SS setup -246.7 ps (52 endpoints, lockup latches into tile 0), func FF hold -31.3 ps (643 endpoints), shift hold -46.9 ps SS | flat-timing, engine-12 |
-| Engine IR drop | 2.0% | 1.80% (functional), 0.77% (shift workload) | engine-12 sign-off, shift variant |
-| Engine power | reported | 381.0 mW functional, 115.0 mW shift | engine-12 sign-off, shift variant |
-| SLVT share, engine top | at most 28% | 6.42% | check-vt, engine-12 |
-| Chain shift on the final netlists | every bit of flush and random pattern | pass at FF and SS, 16 chains | make netsim, engine-12 |
-| Four-state reset run on the final netlists | no control output X or Z after reset | pass | make netsim, engine-12 |
-| Channels between tiles | at most 12 um | 11.98 and 11.66 um | check-floorplan, engine-12 |
+| Scan chains | 16, lengths within 5% | 1,880 or 1,881 flops; segments 374 in each tile, 383 or 384 in the top | check-floorplan and stitch log, engine-13 |
+| Engine sign-off, whole run | every check passes | SIGNOFF OPEN, 26 checks pass; slack, clocks and electrical open (signoff/pending) | engine-13, 702b346 |
+| Engine setup slack at SS | not negative | -135.6 ps in func and mbist (AXI4-Lite ready outputs), -101.7 ps (m_axis_tready), +258.7 ps in shift | engine-13 sign-off |
+| Engine hold slack | not negative | -31.1 ps (func, FF, 144 endpoints); shift -20.5 ps (FF), -3.1 ps (TT), -0.7 ps (SS) | engine-13 sign-off |
+| Engine gate simulation | every run on both netlists | 24 of 24, BIST runs with planted faults included | engine-13 sign-off |
+| Engine DRC and LVS | pass | pass | engine-13 sign-off |
+| Engine router violations | none | 0 | engine-13 sign-off |
+| core_clk insertion delay | at most 595 ps | 817.6 ps (late, a sequencer register) | clock-report, engine-13 |
+| Skew across the hierarchy | at most 100 ps | 171.5 ps (646.1 to 817.6 ps) | clock-report, engine-13 |
+| Stagger spacing at FF | at least 250 ps | 98.1 ps between groups 0 and 1, 237.8 ps between groups 3 and 4 | stagger-spacing, engine-13 |
+| Flat timing | not negative | func SS setup -275.5 ps (62 endpoints, lockup latches into tile 0), func FF hold -31.1 ps (733 endpoints), shift FF hold -20.5 ps (52 endpoints); shift SS passes | flat-timing, engine-13 |
+| Engine IR drop | 2.0% | 1.81% (functional), 0.77% (shift workload) | engine-13 sign-off, shift variant |
+| Engine power | reported | 381.1 mW functional, 115.0 mW shift | engine-13 sign-off, shift variant |
+| SLVT share, engine top | at most 28% | 6.32% | check-vt, engine-13 |
+| Chain shift on the final netlists | every bit of flush and random pattern | pass at FF and SS, 16 chains | make netsim, engine-13 |
+| Four-state reset run on the final netlists | no control output X or Z after reset | pass | make netsim, engine-13 |
+| Channels between tiles | at most 12 um | 11.98 and 11.66 um | check-floorplan, engine-13 |
 
 ### What is closed and what is open
 
@@ -129,14 +141,17 @@ those checks, so they have not yet been seen to pass and then fail.
 
 Open, each with its figure above or in signoff/pending:
 
-- the engine's slack (AXI4-Lite outputs and m_axis_tready at SS, hold at FF
-  and in shift), clocks (port register skew, clock slew at TT) and
-  electrical (slews behind long wires) classes, which need a post-route ECO
-  stage that the flow does not yet have;
-- insertion delay (778.4 ps against 595 ps) and skew across the hierarchy
-  (183.0 ps against 100 ps), flat timing and the stagger spacing between the
-  top and tile 0 (79.6 ps against 250 ps), which need a shallower top tree
-  with less spread;
+- the engine's slack (AXI4-Lite outputs and m_axis_tready at SS, hold at FF),
+  clocks (port register skew, clock slew at TT) and electrical (slews behind
+  long wires) classes. The post-route ECO (ENGINE_ECO=1) fixed the hold and
+  most slew misses on engine-13 and now ends with a whole detailed route,
+  but no layout with it has been signed off. The setup misses need the
+  register port's gate flops clocked nearer the mean and the stream
+  output's beat counter placed near m_axis_tready;
+- insertion delay (817.6 ps against 595 ps) and skew across the hierarchy
+  (171.5 ps against 100 ps), flat timing and the stagger spacing between the
+  top and tile 0 (98.1 ps against 250 ps) and between tiles 2 and 3
+  (237.8 ps), which need a shallower top tree with less spread;
 - the cell count, about 1.6 times the plan's 120,000: the tile's 38 FP32
   adders and the hold buffers at both levels make most of it
   (runs/lanes.rst).
@@ -153,17 +168,28 @@ addresses say so.
   between groups on engine-09's placement, against 3,247), and the flow
   repairs the hops' hold again.
 - The top's single tree from the spine's centre reaches both strips, and its
-  late arrivals spread from 595.4 to 778.4 ps across the hierarchy with
-  extracted parasitics (engine-12), against an estimate near 360 ps at the
-  tree. Hold repair after the tree added 6,309 buffers at the top and 865
-  more after global routing.
+  late arrivals spread from 646.1 to 817.6 ps across the hierarchy with
+  extracted parasitics (engine-13). The tree builder sizes it with M5's
+  wire resistance, which read the top's registers at a mean early arrival
+  of 536 ps at SS; extraction read 612 ps, and the platform's clock wire
+  estimate 686 ps (runs/engine-13.rst). The latest registers are in the
+  southwest corner, the far end of the tree from its root. Hold repair
+  after the tree added 6,329 buffers at the top and 1,312 more after global
+  routing. Up to engine-12 the flow balanced the groups on fast-corner
+  arrivals against the tile's slow-corner latency; the "SS" arrivals in
+  engine-11's record are fast-corner figures.
+- flow/scripts/post_cts.tcl, which the tile uses, still holds the engine's
+  old balancing section (fast-corner arrivals), which runs only where
+  ENGINE_TILE_LATENCY_PS is set; the engine now uses
+  flow/scripts/engine_post_cts.tcl. It was left in place because any change
+  to that file reruns the tile from its clock tree.
 - The spine is the top's only east-west path below M7, and it routes only
   with 5% of its tracks kept back and the clock nets on M4 to M7 (engine-12).
   At 12% it overflowed at its east end, where the drain buses enter the east
   strip.
-- The flow balances the top's groups on early arrivals with the tile's tree
-  entered as a fixed 123 ps (its early mean in tile-08). A change of the
-  tile's tree needs that figure measured again.
+- The flow balances the top's groups on early arrivals at SS with the tile's
+  tree entered as a fixed 169 ps (make tile-latency on tile-13). A change of
+  the tile's tree needs that figure measured again.
 - scan_en needs about one core_clk period to settle, more than the 0.7 ns
   left in a shift cycle at SS, so the tester must stretch that cycle.
 - The walker's deepest path is about 14 gates, through a select net of about
@@ -219,7 +245,8 @@ levels and the floorplan and scan target check.
 | make cases | Regenerates tests/cases from the reference model |
 | make place-tile, place-tile-detailed, cts-tile, route-tile, tile | Tile flow stages |
 | make abstract-tile | Tile LEF and Liberty, one corner per session |
-| make place-engine, place-engine-detailed, cts-engine, route-engine, engine | Engine flow stages |
+| make tile-latency | The routed tile's mean early clock arrival at SS, which the engine's ENGINE_TILE_LATENCY_PS follows |
+| make place-engine, place-engine-detailed, cts-engine, route-engine, engine | Engine flow stages; ENGINE_ECO=1 adds the post-route ECO and its reroute to route-engine |
 | make signoff-tile, signoff-engine | Whole sign-off runs |
 | make signoff-tile-shift, signoff-engine-shift | Power and IR drop under the shift workload |
 | make coverage-tile, coverage-engine | signoff's coverage check |
