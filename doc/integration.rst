@@ -15,7 +15,7 @@ The RTL is frozen at commit 91f1037. The tile was routed and streamed in run
 tile-10, and its whole sign-off run passed 24 checks and failed three classes
 (runs/tile-10.rst and section 8). The engine was placed, given its clock tree
 with the groups balanced, routed and streamed in run engine-09. For the
-engine's sign-off figures, see the README's status table, run engine-09.
+engine's sign-off figures, see the README's status table, run engine-13.
 
 Deliverables
 ============
@@ -193,7 +193,7 @@ centre, and each bump feeds its own net's strap at four points across its
 the workload's own power (the limits files). Under the functional workload the
 tile's sign-off run gave 0.407% on VDD and 0.410% on VSS at a bank register
 file, and under the shift workload 0.117% at 25.0 mW (tile-10). For the
-engine's drop, see the README's status table, run engine-09.
+engine's drop, see the README's status table, run engine-13.
 
 Clocks
 ======
@@ -252,7 +252,7 @@ estimates. A step of ten cells gave 316 to 337 ps at FF in the placed engine
 of run engine-08 and 225 ps between tiles 2 and 3, short of the 250 ps that
 adjacent groups need at their nearest registers, so the step was lengthened.
 make stagger-spacing measures that spacing at FF on the final layout. For its
-result, see the README's status table, run engine-09.
+result, see the README's status table, run engine-13.
 
 The flow keeps the line and places it. Through run engine-06 the buffer
 removal of timing-driven global placement took out all its cells, so
@@ -279,27 +279,37 @@ that it clocks. After the tree, flow/scripts/post_cts.tcl hangs each SRAM
 clock pin on the leaf net of the nearest register on its own clock, so the
 macro is clocked with the registers that drive and read it.
 
-At the top, post_cts.tcl then balances the groups on their mean early
-arrivals at SS. A tile counts as its clock pin's arrival plus 123 ps, the
-early mean of the tile's own tree in run tile-08, which the top cannot see in
-the tile's views. The script inserts a BUFx4 delay cell at the output of the
-earliest group's root multiplexer, one at a time, until every group lies
-within 6 ps of the latest. It compares early arrivals because the late
-arrival behind the root multiplexers also counts paths that the tree does
-not take (run engine-06). The arrivals before balancing in run engine-09 are
-listed below, and 14 delay buffers were inserted.
+At the top, flow/scripts/engine_post_cts.tcl then balances the groups on
+their mean early arrivals at SS, each register's arrival taken for its own
+clock only. A tile counts as its clock pin's arrival plus 169 ps, the early
+mean of the tile's own tree at SS with extracted parasitics in run tile-13
+(make tile-latency), which the top cannot see in the tile's views. The
+script inserts a BUFx4 delay cell at the output of the earliest group's root
+multiplexer, one at a time, until every group lies within 12 ps (about half
+of one delay cell at SS) of the group that was latest before any was added.
+It compares early arrivals because the late arrival behind the root
+multiplexers also counts paths that the tree does not take (run engine-06).
+Up to run engine-12 the script read fast-corner arrivals, the property it
+used being the fast corner's with both corners loaded. The arrivals before
+balancing in run engine-13, by the flow's estimate with M5 clock wires, are
+listed below, and 10 delay buffers were inserted (8 for cfg_clk, 2 for the
+top).
 
 ======================  ===========================
-Group                   Early arrival (ps)
+Group                   Early arrival at SS (ps)
 ======================  ===========================
-Top core_clk registers  398.5
-cfg_clk registers       270.4
-Tiles, pin plus 123 ps  389.5 to 392.4
+Top core_clk registers  501.6
+cfg_clk registers       355.2
+Tiles, pin plus 169 ps  525.6 to 532.2
 ======================  ===========================
+
+Extraction after routing read the top's registers later than this estimate
+(a mean of 611.8 ps against 535.6 ps after balancing) and the tiles' pins
+at 404 to 413 ps (runs/engine-13.rst).
 
 The tile's sign-off run gave a clock latency of 202 ps and a skew of 55 ps
 (tile-10). For the engine's insertion delay and skew across the hierarchy,
-see the README's status table, run engine-09.
+see the README's status table, run engine-13.
 
 Resets and mode pins
 ====================
@@ -658,8 +668,8 @@ items and known weaknesses unless a run or file is named.
   the tiles are counted, and hold repair after the tree added 10,912 buffers
   at the top.
 - The top's groups are balanced with the tile's tree entered as a fixed
-  123 ps (section 3.3). A tile hardened again needs that figure measured
-  again.
+  169 ps (section 3.3). A tile hardened again needs that figure measured
+  again (make tile-latency).
 - scan_en needs about one core_clk period to settle, so the tester stretches
   the shift cycle in which it changes (section 4.4).
 - The engine's first global route must end without overflow, since the
