@@ -199,15 +199,15 @@ $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb
 $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_STAMPS)/cts.sum
 	$(ENGINE_FLOW) do-cts
 
-# Post-route ECO, with ENGINE_ECO=1: it reads the router's 5_3_fillcell.odb
-# and writes 5_route.odb, which do-finish takes. The router's copy of
-# 5_route.odb is removed first, so that a failed ECO leaves the stage undone.
-# Its first session only extracts the routed layout, and its last routes
-# every net again where the ECO's own route left violations. It is off by
-# default: on engine-13 the ECO's route left 186 violations in the spine,
-# and engine-13 was finished and signed off from the router's database. A
-# whole detailed route then cleared them; that layout was not signed off.
-ENGINE_ECO ?= 0
+# Post-route ECO (flow/scripts/engine_eco.tcl), on by default since
+# engine-14: it reads the router's 5_3_fillcell.odb and writes 5_route.odb,
+# which do-finish takes. The router's copy of 5_route.odb is removed first,
+# so that a failed ECO leaves the stage undone. Its first session only
+# extracts the routed layout, a second pass repairs slews and hold again on
+# the first's extraction, and its last session routes every net again where
+# the ECO's own routes left violations. ENGINE_ECO=0 finishes the router's
+# database as it is, as engine-13 was.
+ENGINE_ECO ?= 1
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_STAMPS)/route.sum
 	$(ENGINE_FLOW) do-route
@@ -215,6 +215,7 @@ ifeq ($(ENGINE_ECO),1)
 	rm $@
 	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract
 	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_pass2 ECO_PASS=2
 	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco_reroute.tcl RUN_LOG_NAME_STEM=5_5_eco_reroute
 endif
 

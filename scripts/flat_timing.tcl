@@ -313,6 +313,20 @@ if { $timing(top) eq "sge_engine" } {
     set_false_path -hold -from [get_clocks {shift_clk_top shift_clk_cfg}] -through $::tile_functional_inputs
     note "shift hold exception into the tiles applied with -through ([llength $::tile_functional_inputs] pins)"
   }
+
+  # The func, mbist and capture files set the tiles' scan_in pins false with
+  # -to (their fanout is the tiles' SI pins alone, check_scan_in_fanout.tcl).
+  # Flat, the same exception is given through them. Up to engine-13 it was
+  # not, and the lockup latches' paths into tile 0's SI pins failed setup in
+  # func by up to 275.5 ps.
+  if { $timing(mode) ne "shift" } {
+    set tile_scan_in [get_pins -quiet {u_tile*/scan_in[*]}]
+    if { [llength $tile_scan_in] == 0 } {
+      give_up "no u_tile*/scan_in pins for the exception through them"
+    }
+    set_false_path -through $tile_scan_in
+    note "scan_in exception into the tiles applied with -through ([llength $tile_scan_in] pins)"
+  }
 }
 
 # OpenSTA passes no rising edge through an ICG whose test enable is held at

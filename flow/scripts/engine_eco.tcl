@@ -1,10 +1,25 @@
 # =============================================================================
 # engine_eco.tcl
-# Post-route hold and slew ECO at the top, with setup reported
+# Post-route ECO at the top: clock wires, the register port gate's clock,
+# useful skew and moves at setup misses, slews and hold
 # =============================================================================
+# Sections, in order: extraction (a session of its own, ECO_STEP=extract);
+# clock nets split where their slews are high; a buffer at each input pin far
+# from its loads; a buffered clock line of their own for the register port's
+# gate flops; delay cells on the clock pins of registers that miss setup;
+# slew buffers; hold repair at both corners; legalization of the new cells;
+# a detailed route of the changed nets in their original guides. With
+# ECO_STEP=probe it stops before the slew buffers and prints the timing.
+#
+# A second pass (ECO_PASS=2) starts from the first's database and its
+# extraction, and repairs slews and hold again. On engine-14's trial the first
+# pass left 83 hold misses at FF (to -37.1 ps) once extracted, at registers
+# behind the split leaf nets of the reduction, where the estimates of the
+# new clock nets had served its repair.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+set eco_pass [expr { [env_var_equals ECO_PASS 2] ? 2 : 1 }]
+load_design [expr { $eco_pass == 1 ? "5_3_fillcell.odb" : "5_4_eco.odb" }] 5_route.sdc
 set_propagated_clock [all_clocks]
 
 set block     [ord::get_db_block]
@@ -30,7 +45,7 @@ proc read_corners { spef } {
 # found violations everywhere (187,000 at a fifth of its first pass on the
 # unchanged base run). The extraction before the ECO therefore has a session
 # of its own (ECO_STEP=extract), and the one after it follows write_db.
-set before_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+set before_spef $::env(RESULTS_DIR)/[expr { $eco_pass == 1 ? "5_4_eco_before.spef" : "5_4_eco_after.spef" }]
 if { [env_var_equals ECO_STEP extract] } {
   extract_spef $before_spef
   exit
@@ -123,6 +138,413 @@ foreach net [$block getNets] {
   }
 }
 
+# The incremental global route starts before the first edit
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+log_cmd global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# Clock wires
+# -----------------------------------------------------------------------------
+# On engine-13 the tree's longest wires were its slowest parts: two nets of
+# the top's register tree each ran about 260 um from one BUFx24 to the branch
+# of the southwest corner (0.48 ns of slew at wire6307/A, the electrical
+# limit is 0.32 ns), which put the register port's gate flops and the reset
+# synchronizers 85 ps after the port registers' mean (sign-off port skew, and
+# the AXI4-Lite output misses); the core_clk and cfg_clk trunks from the
+# southwest pins carried about 190 um each at 0.28 ns; and leaf nets of the
+# reduction's gated clocks gave up to 98 ps of slew at their registers at TT,
+# where the limit is 60 ps. Each clock net with a buffer input over
+# CLOCK_TRUNK_SLEW or a register or gate input over CLOCK_LEAF_SLEW (SS,
+# extracted) is split: its sinks are cut into two groups across the longer
+# side of their bounding box where that is over CLOCK_GROUP_SPAN, and each
+# group gets a buffer, on the net's own guides halfway to the group where the
+# group lies more than CLOCK_FAR from the driver, and at the group's centre
+# otherwise. A round is repeated on the new nets' estimates.
+set clock_trunk_slew 250
+set clock_leaf_slew  55
+set clock_group_span 40000
+set clock_far        80000
+set clock_buffer     BUFx16f_ASAP7_75t_SL
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc inside_macro { x y } {
+  foreach box $::macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if { $x >= $x_min - 2000 && $x <= $x_max + 2000 && $y >= $y_min - 2000 && $y <= $y_max + 2000 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The guide nearest to a point, clear of the macros, in microns
+proc guide_point { entries x y } {
+  set best_distance 1e18
+  set location {}
+  foreach entry $entries {
+    lassign $entry layer via_layer x_min y_min x_max y_max
+    set gx [expr { ($x_min + $x_max) / 2 }]
+    set gy [expr { ($y_min + $y_max) / 2 }]
+    set distance [expr { abs($gx - $x) + abs($gy - $y) }]
+    if { $distance < $best_distance && ![inside_macro $gx $gy] } {
+      set best_distance $distance
+      set location [list [ord::dbu_to_microns $gx] [ord::dbu_to_microns $gy]]
+    }
+  }
+  return $location
+}
+
+proc pin_slew { iterm } {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if { $pin eq "" } {
+    return 0
+  }
+  expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }
+}
+
+proc clock_net_over { net } {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    set limit [expr { [string match BUF* [$master getName]] ? $::clock_trunk_slew : $::clock_leaf_slew }]
+    if { [$master isBlock] } {
+      set limit $::clock_trunk_slew
+    }
+    if { [pin_slew $iterm] > $limit } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# New clock nets are estimated at 35 ohm/um: engine-13's extracted top
+# registers (mean 612 ps at SS) lay between the tree builder's M5 figures
+# (19 ohm/um, 536 ps) and the platform's clock estimate (51 ohm/um, 686 ps).
+set_wire_rc -clock -resistance 3.5e-2 -capacitance 1.44549e-1
+
+set split_parents  [dict create]
+set clock_split    [dict create]
+set clock_buffers  0
+est::set_parasitics_src placement
+for { set round 0 } { $eco_pass == 1 && $round < 3 } { incr round } {
+  set nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] eq "CLOCK" && ![$net isSpecial] && [clock_net_over $net] } {
+      lappend nets $net
+    }
+  }
+  puts "eco: clock round $round, [llength $nets] nets over"
+  if { [llength $nets] == 0 } {
+    break
+  }
+  foreach net $nets {
+    set net_name [$net getName]
+    puts "eco: clock net $net_name split"
+    # Guides of the net as routed, or of the net it was split from
+    set root_name $net_name
+    set seen [dict create $net_name 1]
+    while { [dict exists $split_parents $root_name] && ![dict exists $seen [dict get $split_parents $root_name]] } {
+      set root_name [dict get $split_parents $root_name]
+      dict set seen $root_name 1
+    }
+    set entries [expr { [dict exists $original_guides $root_name] ? [dict get $original_guides $root_name] : {} }]
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width  [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+    set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    if { [llength $sinks] > 1 && max($width, $height) > $clock_group_span } {
+      set axis [expr { $width >= $height ? 1 : 2 }]
+      set sorted [lsort -integer -index $axis $sinks]
+      set half [expr { [llength $sorted] / 2 }]
+      set groups [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]]
+    } else {
+      set groups [list $sinks]
+    }
+    foreach group $groups {
+      set cx [expr { round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group])) }]
+      set cy [expr { round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group])) }]
+      set distance [expr { abs($cx - $driver_x) + abs($cy - $driver_y) }]
+      set location {}
+      if { $distance > $clock_far && [llength $entries] > 0 } {
+        set location [guide_point $entries [expr { ($cx + $driver_x) / 2 }] [expr { ($cy + $driver_y) / 2 }]]
+      }
+      if { $location eq {} } {
+        set location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
+      }
+      set pins {}
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set name eco_clock_$clock_buffers
+      insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location $location \
+        -buffer_name $name -net_name ${name}_net
+      # insert_buffer may append a number to the names given
+      set new_net [[lindex $group 0 0] getNet]
+      $new_net setSigType CLOCK
+      if { [$new_net getName] ne $net_name } {
+        dict set split_parents [$new_net getName] $net_name
+      }
+      dict set clock_split [$new_net getName] 1
+      dict set clock_split $net_name 1
+      incr clock_buffers
+    }
+  }
+}
+puts "eco: $clock_buffers clock buffers on [dict size $clock_split] clock nets"
+
+# -----------------------------------------------------------------------------
+# Input ports
+# -----------------------------------------------------------------------------
+# Sign-off drives every input from a BUFx4. m_axis_tready reached its input
+# buffer over the die (38 fF on the pin, 89 ps at SS on engine-13), since the
+# flow, which has no driving cell, saw no cost in that wire. An input whose
+# farthest load lies over PORT_FAR from its pin gets a buffer at the pin.
+set port_far     60000
+set port_buffer  BUFx12f_ASAP7_75t_L
+set port_buffers 0
+foreach bterm [expr { $eco_pass == 1 ? [$block getBTerms] : {} }] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK" } {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set far 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set far [expr { max($far, abs($x - $pin_x) + abs($y - $pin_y)) }]
+  }
+  if { $far <= $port_far } {
+    continue
+  }
+  set name eco_port_$port_buffers
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name $name -net_name ${name}_net
+  # The port's side and the loads' side of the buffer: whichever of them is
+  # new takes the old net's guides
+  set buffer_inst [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  foreach side { A Y } {
+    set side_net [[$buffer_inst findITerm $side] getNet]
+    if { [$side_net getName] ne [$net getName] && ![dict exists $original_guides [$side_net getName]] } {
+      dict set split_parents [$side_net getName] [$net getName]
+    }
+  }
+  puts "eco: [$bterm getName] buffered at its pin ([expr { $far / 1000.0 }] um to its farthest load)"
+  incr port_buffers
+}
+
+# -----------------------------------------------------------------------------
+# Register port gate
+# -----------------------------------------------------------------------------
+# The register port's gate flops (sge_engine.sv, port handshakes) launch on
+# core_clk into the s_axil outputs, whose budget is timed against cfg_clk's
+# registers: one core_clk period less the 900 ps budget, 178 ps after
+# uncertainty. Both trees reach the southwest corner from the multiplexers at
+# the spine's centre, cfg_clk's as a buffered line (640 ps at SS) and the top
+# register tree's through its H-tree (811 ps on engine-13, 746 ps after the
+# wire split above, estimated). The flops that launch into the s_axil outputs
+# on core_clk therefore get a buffered line of their own, along the spine and
+# down the west strip as cfg_clk's runs, from the top's clock (clk_top, after
+# the balancing's delay cells) above the register tree's root buffers. From
+# the root itself the line reached them at 693 ps, extracted, in a trial
+# (-20.7 ps at s_axil_awready).
+set gate_step   80000
+set gate_buffer BUFx16f_ASAP7_75t_SL
+# The net below a clkbuf_regs_* buffer above a register's clock pin, or NULL
+proc register_tree_root { iterm } {
+  set net [$iterm getNet]
+  while { $net ne "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      return NULL
+    }
+    if { [string match clkbuf_regs_* [[$driver getInst] getName]] } {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return NULL
+}
+
+set gate_flops {}
+set gate_names [dict create]
+foreach path_end [expr { $eco_pass == 2 ? {} : [find_timing_paths -to [get_ports {s_axil_*ready s_axil_*valid}] -path_delay max \
+                    -scenes slow -group_path_count 10000 -endpoint_path_count 100 -unique_paths_to_endpoint] }] {
+  # The path's pins run from the endpoint back to the clock's source; the
+  # launching register is the one whose CLK pin lies on it
+  set inst NULL
+  foreach pin [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm ne "NULL" && $iterm ne "" && [[$iterm getMTerm] getName] eq "CLK" } {
+      set inst [$iterm getInst]
+      break
+    }
+  }
+  set name [expr { $inst eq "NULL" ? "" : [$inst getName] }]
+  if { $inst eq "NULL" || [dict exists $gate_names $name] } {
+    continue
+  }
+  dict set gate_names $name 1
+  set clk [$inst findITerm CLK]
+  if { $clk ne "NULL" && [register_tree_root $clk] ne "NULL" } {
+    lappend gate_flops $inst
+  }
+}
+puts "eco: [llength $gate_flops] core_clk flops launch into the s_axil outputs:\
+  [lmap inst $gate_flops { $inst getName }]"
+if { [llength $gate_flops] > 0 } {
+  # The register tree's root: up the tree from the first flop to the net
+  # that a clkbuf_regs_* buffer drives
+  if { [register_tree_root [[lindex $gate_flops 0] findITerm CLK]] eq "NULL" } {
+    error "eco: the gate flops are not on the top's register tree"
+  }
+  set root_net [$block findNet clk_top]
+  if { $root_net eq "NULL" || [$root_net getFirstOutput] eq "NULL" } {
+    error "eco: no driven clk_top net"
+  }
+  lassign [[$root_net getFirstOutput] getAvgXY] found root_x root_y
+  set xs {}; set ys {}
+  foreach inst $gate_flops {
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    lappend xs $x; lappend ys $y
+  }
+  set target_x [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }]
+  set target_y [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
+  # Points along the L from the root: along the spine, then down the strip
+  set points [list [list $root_x $root_y]]
+  set run_x [expr { $target_x - $root_x }]
+  set run_y [expr { $target_y - $root_y }]
+  set length [expr { abs($run_x) + abs($run_y) }]
+  for { set d $gate_step } { $d < $length - $gate_step / 4 } { incr d $gate_step } {
+    if { $d <= abs($run_x) } {
+      lappend points [list [expr { $root_x + ($run_x > 0 ? $d : -$d) }] $root_y]
+    } else {
+      set dy [expr { $d - abs($run_x) }]
+      lappend points [list $target_x [expr { $root_y + ($run_y > 0 ? $dy : -$dy) }]]
+    }
+  }
+  lappend points [list $target_x $target_y]
+  # The flops move onto the root net, and each buffer of the line is then
+  # put between that net and them, from the root outwards
+  dict set clock_split [$root_net getName] 1
+  set gate_pins {}
+  foreach inst $gate_flops {
+    set clk [$inst findITerm CLK]
+    dict set clock_split [[$clk getNet] getName] 1
+    $clk disconnect
+    $clk connect $root_net
+    lappend gate_pins [get_pins "[$inst getName]/CLK"]
+  }
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set name eco_gate_clock_$index
+    insert_buffer -buffer_cell $gate_buffer -load_pins $gate_pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+    set net [[[lindex $gate_flops 0] findITerm CLK] getNet]
+    $net setSigType CLOCK
+    dict set clock_split [$net getName] 1
+    incr index
+  }
+  puts "eco: the gate flops' line has $index buffers over [expr { $length / 1000.0 }] um"
+}
+
+# -----------------------------------------------------------------------------
+# Useful skew at setup misses
+# -----------------------------------------------------------------------------
+# m_axis_tready reaches the stream output's beat counter from the east edge
+# (-101.7 ps at SS on engine-13), and the counter's registers were clocked
+# about 70 ps before the top's mean. A register that misses setup at SS takes
+# delay cells on its clock pin where the paths it launches have the slack for
+# them, less SKEW_MARGIN: one cell a SKEW_STEP of the miss, rounded up, as
+# far as that slack allows. Hold repair below takes the hold they cost.
+set skew_cell   $::env(ENGINE_CLOCK_DELAY_CELL)
+set skew_step   25
+set skew_margin 15
+set skew_groups [dict create]
+# A search frees the path ends of the one before, so the misses are read first
+set misses [dict create]
+foreach path_end [expr { $eco_pass == 1 ? [violating_ends slow max] : {} }] {
+  set iterm [sta::sta_to_db_pin [$path_end pin]]
+  if { $iterm ne "NULL" && $iterm ne "" } {
+    set inst [$iterm getInst]
+    set need [expr { -[sta::time_sta_ui [$path_end slack]] }]
+    if { ![dict exists $misses $inst] || [dict get $misses $inst] < $need } {
+      dict set misses $inst $need
+    }
+  }
+}
+dict for { inst need } $misses {
+  set clk [$inst findITerm CLK]
+  if { $clk eq "NULL" || [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set launch [find_timing_paths -from [get_pins "[$inst getName]/CLK"] -path_delay max -scenes slow \
+                -group_path_count 1]
+  set room [expr { [llength $launch] ? [sta::time_sta_ui [[lindex $launch 0] slack]] - $skew_margin : 1e9 }]
+  set cells [expr { min(int(ceil($need / $skew_step)), int(floor($room / ($skew_step + 1)))) }]
+  if { $cells < 1 } {
+    puts "eco: [$inst getName] misses by [format %.1f $need] ps, its launch slack leaves no room"
+    continue
+  }
+  dict lappend skew_groups [list [[$clk getNet] getName] $cells] "[$inst getName]/CLK"
+}
+set skew_cells 0
+dict for { key names } $skew_groups {
+  lassign $key net_name cells
+  set pins [lmap name $names { get_pins $name }]
+  dict set clock_split $net_name 1
+  for { set k 0 } { $k < $cells } { incr k } {
+    set name eco_skew_$skew_cells
+    insert_buffer -buffer_cell $skew_cell -load_pins $pins -buffer_name $name -net_name ${name}_net
+    set new_net [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getName]
+    [$block findNet $new_net] setSigType CLOCK
+    dict set clock_split $new_net 1
+    if { $new_net ne $net_name } {
+      dict set split_parents $new_net $net_name
+    }
+    incr skew_cells
+  }
+  puts "eco: $cells delay cells ahead of [llength $names] registers on $net_name"
+}
+puts "eco: $skew_cells delay cells for useful skew"
+
+if { [env_var_equals ECO_STEP probe] } {
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+  report_checks -path_delay max -to [get_ports {s_axil_awready m_axis_tready}] -fields {slew cap fanout}
+  report_checks -path_delay max -from [get_ports m_axis_tready] -fields {slew cap fanout}
+  report_checks -path_delay max -through [get_pins u_sync_cfg_port.q\$_DFF_P_/QN] -path_group cfg_clk \
+    -format full_clock_expanded -fields {slew cap fanout}
+  report_checks -path_delay max -from [get_pins u_stream_out.remaining*/CLK] -fields {slew cap fanout}
+  report_checks -path_delay max -from [get_pins u_stream_out.slots*/CLK] -fields {slew cap fanout}
+  count_figures clock
+  print_figures
+  exit
+}
+
 # Clock nets take no buffers
 set held_nets {}
 foreach net [$block getNets] {
@@ -135,8 +557,6 @@ foreach net [$block getNets] {
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-log_cmd global_route -start_incremental
 
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -179,25 +599,6 @@ for { set round 0 } { $round < 3 } { incr round } {
 # A miss at a load behind a long wire gets a buffer on the wire's own guides,
 # at the guide nearest to halfway and clear of the macros. The net from that
 # buffer to the load is routed in the guides of the net it was split from.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
-proc inside_macro { x y } {
-  foreach box $::macro_boxes {
-    lassign $box x_min y_min x_max y_max
-    if { $x >= $x_min - 2000 && $x <= $x_max + 2000 && $y >= $y_min - 2000 && $y <= $y_max + 2000 } {
-      return 1
-    }
-  }
-  return 0
-}
-
-set split_parents [dict create]
 foreach pin [slew_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   set net   [$iterm getNet]
@@ -338,9 +739,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Only the clock nets split above may change
 set clock_nets 0
 dict for { net_name net } $changed_nets {
-  if { [$net getSigType] eq "CLOCK" } {
+  if { [$net getSigType] eq "CLOCK" && ![dict exists $clock_split $net_name] } {
     incr clock_nets
   }
 }
@@ -380,11 +782,16 @@ proc add_guide { net layer_level via_level box to_term } {
 
 set guide_sources $original_guides
 dict for { net_name parent_name } $split_parents {
+  set seen [dict create $net_name 1]
+  while { [dict exists $split_parents $parent_name] && ![dict exists $seen $parent_name] } {
+    dict set seen $parent_name 1
+    set parent_name [dict get $split_parents $parent_name]
+  }
+  if { ![dict exists $original_guides $parent_name] } {
+    error "eco: no original guides for $net_name (from $parent_name)"
+  }
   dict set guide_sources $net_name [dict get $original_guides $parent_name]
 }
-
-set restored_nets 0
-set bridges       0
 dict for { net_name entries } $guide_sources {
   set net [$block findNet $net_name]
   if { $net eq "NULL" } {
@@ -505,11 +912,17 @@ global_connect
 # ended with 186 violations in the spine, after a second route that DRT-1231
 # started.
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
+# A second pass adds the first's count, whose violations its route leaves
+if { $eco_pass == 2 } {
+  set marker [open $::env(RESULTS_DIR)/5_4_eco.violations]
+  set violations [expr { $violations + [string trim [read $marker]] }]
+  close $marker
+}
 set marker [open $::env(RESULTS_DIR)/5_4_eco.violations w]
 puts $marker $violations
 close $marker
 
-set after_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+set after_spef $::env(RESULTS_DIR)/[expr { $eco_pass == 1 ? "5_4_eco_after.spef" : "5_4_eco_after2.spef" }]
 extract_spef $after_spef
 read_corners $after_spef
 count_figures after
