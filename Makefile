@@ -199,15 +199,16 @@ $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb
 $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_STAMPS)/cts.sum
 	$(ENGINE_FLOW) do-cts
 
-# Post-route ECO (flow/scripts/engine_eco.tcl), on by default since
-# engine-14: it reads the router's 5_3_fillcell.odb and writes 5_route.odb,
-# which do-finish takes. The router's copy of 5_route.odb is removed first,
-# so that a failed ECO leaves the stage undone. Its first session only
-# extracts the routed layout, a second pass repairs slews and hold again on
-# the first's extraction, and its last session routes every net again where
-# the ECO's own routes left violations. ENGINE_ECO=0 finishes the router's
-# database as it is, as engine-13 was.
-ENGINE_ECO ?= 1
+# Post-route ECO (flow/scripts/engine_eco.tcl), with ENGINE_ECO=1: it reads
+# the router's 5_3_fillcell.odb and writes 5_route.odb, which do-finish
+# takes. The router's copy of 5_route.odb is removed first, so that a failed
+# ECO leaves the stage undone. Its first session only extracts the routed
+# layout, a second pass repairs slews and hold again on the first's
+# extraction, and its last session routes every net again where the ECO's
+# own routes left violations. It is off by default: engine-14, which ran it,
+# routed two of its new nets as long detours and was not adopted
+# (runs/engine-14.rst); the default builds engine-13's layout.
+ENGINE_ECO ?= 0
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_STAMPS)/route.sum
 	$(ENGINE_FLOW) do-route

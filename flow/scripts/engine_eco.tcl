@@ -596,6 +596,7 @@ for { set round 0 } { $round < 3 } { incr round } {
   }
 }
 
+set long_wire_buffers 0
 # A miss at a load behind a long wire gets a buffer on the wire's own guides,
 # at the guide nearest to halfway and clear of the macros. The net from that
 # buffer to the load is routed in the guides of the net it was split from.
@@ -633,8 +634,9 @@ foreach pin [slew_pins] {
     -buffer_name $name -net_name ${name}_net
   dict set split_parents [[$iterm getNet] getName] $net_name
   incr slew_buffers
+  incr long_wire_buffers
 }
-puts "eco: $slew_buffers slew buffers, [dict size $split_parents] of them on long wires"
+puts "eco: $slew_buffers slew buffers, $long_wire_buffers of them on long wires"
 
 # Margins
 # Against sign-off on engine-11, the extraction here read setup 4 ps

@@ -38,9 +38,21 @@ miss from -46.9 to -0.7 ps. The latest register's insertion delay rose from
 against the mean, and its setup misses at the AXI4-Lite outputs and
 m_axis_tready grew (runs/engine-13.rst). The flow's post-route ECO fixed
 every hold miss and all but 6 slew misses on engine-13, but its route left
-router violations, so engine-13 was signed off without it; a whole
-detailed route afterwards cleared them, and the ECO now ends with that
-route (ENGINE_ECO=1), not yet signed off.
+router violations, so engine-13 was signed off without it.
+
+engine-14 (commit 98aba03) ran an extended ECO on engine-13's routed
+database and was signed off whole, but is not adopted (runs/engine-14.rst).
+Its clock sections split the tree's long and slow wires, gave the register
+port's gate flops a clock line of their own and put delay cells on the
+clock pins of setup misses; a second pass repaired hold again on the
+first's extraction. Sign-off then found no hold miss in any mode at any
+corner, and the clock slew misses at TT fell from 65 pins to 5, but two
+nets that the ECO created were routed as long resistive detours (622 and
+612 ps at SS). They put the gate flops' clock at 1.092 ns (port register
+skew 411.7 ps), left setup misses of -555.2 ps at the AXI4-Lite outputs
+and -597.9 ps from m_axis_tready, and carry the six slew misses left. The
+ECO stays opt-in (ENGINE_ECO=1), and the default flow builds engine-13's
+layout.
 
 The first full pass took both levels through clock tree, routing and GDS and
 ran every sign-off check at each level (tile-10, engine-09). The second pass
@@ -114,7 +126,7 @@ The engine's outline follows from the tile's size, the 12 um channels and the
 | core_clk insertion delay | at most 595 ps | 817.6 ps (late, a sequencer register) | clock-report, engine-13 |
 | Skew across the hierarchy | at most 100 ps | 171.5 ps (646.1 to 817.6 ps) | clock-report, engine-13 |
 | Stagger spacing at FF | at least 250 ps | 98.1 ps between groups 0 and 1, 237.8 ps between groups 3 and 4 | stagger-spacing, engine-13 |
-| Flat timing | not negative | func SS setup -275.5 ps (62 endpoints, lockup latches into tile 0), func FF hold -31.1 ps (733 endpoints), shift FF hold -20.5 ps (52 endpoints); shift SS passes | flat-timing, engine-13 |
+| Flat timing | not negative | func SS setup -135.6 ps (32 endpoints, the AXI4-Lite outputs and m_axis_tready), rerun with the tiles' scan_in exception given through their pins; before that fix -275.5 ps (62 endpoints, lockup latches into tile 0's SI pins). Func FF hold -31.1 ps (733 endpoints), shift FF hold -20.5 ps (52 endpoints); shift SS passes | flat-timing, engine-13 (func SS rerun at 98aba03) |
 | Engine IR drop | 2.0% | 1.81% (functional), 0.77% (shift workload) | engine-13 sign-off, shift variant |
 | Engine power | reported | 381.1 mW functional, 115.0 mW shift | engine-13 sign-off, shift variant |
 | SLVT share, engine top | at most 28% | 6.32% | check-vt, engine-13 |
@@ -143,11 +155,13 @@ Open, each with its figure above or in signoff/pending:
 
 - the engine's slack (AXI4-Lite outputs and m_axis_tready at SS, hold at FF),
   clocks (port register skew, clock slew at TT) and electrical (slews behind
-  long wires) classes. The post-route ECO (ENGINE_ECO=1) fixed the hold and
-  most slew misses on engine-13 and now ends with a whole detailed route,
-  but no layout with it has been signed off. The setup misses need the
-  register port's gate flops clocked nearer the mean and the stream
-  output's beat counter placed near m_axis_tready;
+  long wires) classes. The post-route ECO (ENGINE_ECO=1) fixes hold and
+  the clock wires' slews, but on engine-14 its new nets without a parent
+  net took detoured routes, and its second pass repaired on an extraction
+  that held them; those nets need guides of their own on the clock layers
+  before the ECO can be adopted. The stream output's m_axis_tvalid register
+  sits 340 um from the m_axis pins between two half-period budgets, and
+  moving it needs its other nets buffered (a trial move left -1377 ps);
 - insertion delay (817.6 ps against 595 ps) and skew across the hierarchy
   (171.5 ps against 100 ps), flat timing and the stagger spacing between the
   top and tile 0 (98.1 ps against 250 ps) and between tiles 2 and 3
@@ -183,6 +197,15 @@ addresses say so.
   ENGINE_TILE_LATENCY_PS is set; the engine now uses
   flow/scripts/engine_post_cts.tcl. It was left in place because any change
   to that file reruns the tile from its clock tree.
+- The post-route ECO's new nets that have no parent net (the gate flops'
+  clock line, and a second-pass slew buffer's net on m_axis_tready) take
+  the guides of its incremental global route. On engine-14 two of them
+  were routed as detours of 65 to 68 fF (18.2 kOhm for an 80 um hop), and
+  the ECO does not check a new net's routed length before it counts its
+  timing. Its estimates of the split clock nets also differed from their
+  extraction: after the first pass, 83 registers behind the reduction's
+  split leaves missed hold at FF by up to 37.1 ps in a trial, which is why
+  the second pass exists.
 - The spine is the top's only east-west path below M7, and it routes only
   with 5% of its tracks kept back and the clock nets on M4 to M7 (engine-12).
   At 12% it overflowed at its east end, where the drain buses enter the east
@@ -246,7 +269,7 @@ levels and the floorplan and scan target check.
 | make place-tile, place-tile-detailed, cts-tile, route-tile, tile | Tile flow stages |
 | make abstract-tile | Tile LEF and Liberty, one corner per session |
 | make tile-latency | The routed tile's mean early clock arrival at SS, which the engine's ENGINE_TILE_LATENCY_PS follows |
-| make place-engine, place-engine-detailed, cts-engine, route-engine, engine | Engine flow stages; ENGINE_ECO=1 adds the post-route ECO and its reroute to route-engine |
+| make place-engine, place-engine-detailed, cts-engine, route-engine, engine | Engine flow stages; ENGINE_ECO=1 adds the post-route ECO (two passes) and its reroute to route-engine, as engine-14 ran it |
 | make signoff-tile, signoff-engine | Whole sign-off runs |
 | make signoff-tile-shift, signoff-engine-shift | Power and IR drop under the shift workload |
 | make coverage-tile, coverage-engine | signoff's coverage check |
