@@ -179,7 +179,7 @@ $(ENGINE_STAMPS)/cts.sum: FORCE | $(TILE_ABSTRACT)
 	$(call flow_digest,$@,flow/scripts/pre_cts.tcl flow/scripts/engine_post_cts.tcl $(filter %.lib,$(TILE_ABSTRACT)),$(ENGINE_CONFIG),$(CTS_SECTIONS))
 
 $(ENGINE_STAMPS)/route.sum: FORCE
-	$(call flow_digest,$@,flow/scripts/engine_pre_grt.tcl $(if $(filter 1,$(ENGINE_ECO)),flow/scripts/engine_eco.tcl flow/scripts/engine_eco_reroute.tcl),$(ENGINE_CONFIG),$(ROUTE_SECTIONS))
+	$(call flow_digest,$@,flow/scripts/engine_pre_grt.tcl $(if $(filter 1,$(ENGINE_ECO)),flow/scripts/engine_eco.tcl flow/scripts/engine_eco_reroute.tcl),$(ENGINE_CONFIG),$(ROUTE_SECTIONS)$(if $(filter 1,$(ENGINE_ECO)),|Post-route ECO))
 
 $(ENGINE_STAMPS)/final.sum: FORCE
 	$(call flow_digest,$@,flow/scripts/engine_final.tcl,$(ENGINE_CONFIG),$(FINAL_SECTIONS))
@@ -202,12 +202,14 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_STAMPS)/cts.
 # Post-route ECO (flow/scripts/engine_eco.tcl), with ENGINE_ECO=1: it reads
 # the router's 5_3_fillcell.odb and writes 5_route.odb, which do-finish
 # takes. The router's copy of 5_route.odb is removed first, so that a failed
-# ECO leaves the stage undone. Its first session only extracts the routed
-# layout, a second pass repairs slews and hold again on the first's
-# extraction, and its last session routes every net again where the ECO's
-# own routes left violations. It is off by default: engine-14, which ran it,
-# routed two of its new nets as long detours and was not adopted
-# (runs/engine-14.rst); the default builds engine-13's layout.
+# ECO leaves the stage undone. Sessions: extraction of the routed layout; the
+# first pass; a reroute of every net where its route left violations
+# (5_4_eco_pass1.odb); extraction of that; a second pass of slews and hold;
+# a reroute again (5_route.odb). Each reroute stops on an ECO net routed as
+# a detour. Its settings are config.mk's Post-route ECO section. It is
+# off by default: engine-14, which ran an earlier form of it, routed two of
+# its new nets as long detours and was not adopted (runs/engine-14.rst); the
+# default builds engine-13's layout.
 ENGINE_ECO ?= 0
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_STAMPS)/route.sum
@@ -216,6 +218,10 @@ ifeq ($(ENGINE_ECO),1)
 	rm $@
 	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract
 	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco_reroute.tcl RUN_LOG_NAME_STEM=5_5_eco_reroute1 \
+	  ECO_REROUTE_OUT=5_4_eco_pass1.odb
+	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract2 ECO_STEP=extract \
+	  ECO_PASS=2
 	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_pass2 ECO_PASS=2
 	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco_reroute.tcl RUN_LOG_NAME_STEM=5_5_eco_reroute
 endif

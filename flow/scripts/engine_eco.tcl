@@ -11,6 +11,14 @@
 # a detailed route of the changed nets in their original guides. With
 # ECO_STEP=probe it stops before the slew buffers and prints the timing.
 #
+# Run record: engine-15 (runs/engine-15.rst) ran this ECO with the corridor
+# guides, the reroute between the passes and the reroute's detour check, but
+# before these later changes, which have not been run yet: the cfg_clk delay
+# cells moved from the multiplexer's output to its functional input (2 in
+# place of 3), the delay cells at the end of the gate flops' line, the Vt
+# swap at setup misses, the 290 ps slew target and the clock splits in the
+# second pass.
+#
 # A second pass (ECO_PASS=2) starts from the first's database and its
 # extraction, and repairs slews and hold again. On engine-14's trial the first
 # pass left 83 hold misses at FF (to -37.1 ps) once extracted, at registers
@@ -19,7 +27,12 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_pass [expr { [env_var_equals ECO_PASS 2] ? 2 : 1 }]
-load_design [expr { $eco_pass == 1 ? "5_3_fillcell.odb" : "5_4_eco.odb" }] 5_route.sdc
+# The second pass starts from the first's database after its reroute
+# (engine_eco_reroute.tcl with ECO_REROUTE_OUT=5_4_eco_pass1.odb), so that
+# its extraction holds no router violation and no route that the reroute
+# then changes. On engine-14 the second pass read the first's own route,
+# with 337 violations, and buffered hold misses that the reroute removed.
+load_design [expr { $eco_pass == 1 ? "5_3_fillcell.odb" : "5_4_eco_pass1.odb" }] 5_route.sdc
 set_propagated_clock [all_clocks]
 
 set block     [ord::get_db_block]
@@ -45,7 +58,7 @@ proc read_corners { spef } {
 # found violations everywhere (187,000 at a fifth of its first pass on the
 # unchanged base run). The extraction before the ECO therefore has a session
 # of its own (ECO_STEP=extract), and the one after it follows write_db.
-set before_spef $::env(RESULTS_DIR)/[expr { $eco_pass == 1 ? "5_4_eco_before.spef" : "5_4_eco_after.spef" }]
+set before_spef $::env(RESULTS_DIR)/[expr { $eco_pass == 1 ? "5_4_eco_before.spef" : "5_4_eco_pass1.spef" }]
 if { [env_var_equals ECO_STEP extract] } {
   extract_spef $before_spef
   exit
@@ -97,6 +110,11 @@ proc print_figures { } {
 # here too, for this session only.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 
+# Slews are repaired to 290 ps against sign-off's 320 ps: engine-15's second
+# pass left two pins at 354 and 394 ps once extracted, on nets that its
+# estimates had put under the limit.
+set_max_transition 290 [current_design]
+
 set figures [dict create]
 read_corners $before_spef
 count_figures before
@@ -107,12 +125,15 @@ print_figures
 # -----------------------------------------------------------------------------
 remove_fillers
 
+# A cell's master, place and nets. The master is taken without its Vt
+# flavour, as a swap between flavours keeps the footprint and the pins.
 proc cell_signature { inst } {
   set nets [lmap iterm [$inst getITerms] {
     set net [$iterm getNet]
     expr { $net eq "NULL" ? "-" : [$net getName] }
   }]
-  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {_ASAP7_75t} master
+  list $master [$inst getLocation] [$inst getOrient] $nets
 }
 
 set original_cells [dict create]
@@ -159,7 +180,9 @@ log_cmd global_route -start_incremental
 # side of their bounding box where that is over CLOCK_GROUP_SPAN, and each
 # group gets a buffer, on the net's own guides halfway to the group where the
 # group lies more than CLOCK_FAR from the driver, and at the group's centre
-# otherwise. A round is repeated on the new nets' estimates.
+# otherwise. A round is repeated on the new nets' estimates, and the second
+# pass splits again on the first's extraction: engine-15, which split in its
+# first pass only, left 5 skid register clock pins at 76.9 ps at TT.
 set clock_trunk_slew 250
 set clock_leaf_slew  55
 set clock_group_span 40000
@@ -239,7 +262,7 @@ set split_parents  [dict create]
 set clock_split    [dict create]
 set clock_buffers  0
 est::set_parasitics_src placement
-for { set round 0 } { $eco_pass == 1 && $round < 3 } { incr round } {
+for { set round 0 } { $round < 3 } { incr round } {
   set nets {}
   foreach net [$block getNets] {
     if { [$net getSigType] eq "CLOCK" && ![$net isSpecial] && [clock_net_over $net] } {
@@ -366,10 +389,13 @@ foreach bterm [expr { $eco_pass == 1 ? [$block getBTerms] : {} }] {
 # register tree's through its H-tree (811 ps on engine-13, 746 ps after the
 # wire split above, estimated). The flops that launch into the s_axil outputs
 # on core_clk therefore get a buffered line of their own, along the spine and
-# down the west strip as cfg_clk's runs, from the top's clock (clk_top, after
-# the balancing's delay cells) above the register tree's root buffers. From
-# the root itself the line reached them at 693 ps, extracted, in a trial
-# (-20.7 ps at s_axil_awready).
+# down the west strip as cfg_clk's runs, from the register tree's root net
+# (below clkbuf_regs_*). In a trial on engine-13 that line reached them at
+# 693 ps, extracted (-20.7 ps at s_axil_awready, before the cfg_clk delay
+# below), next to the port registers' mean of 695 ps, which sign-off's port
+# register skew measures them against (within 55.6 ps). engine-14 started
+# the line from clk_top, above the root buffers, for about 645 ps, which
+# leaves 5 ps of that skew limit.
 set gate_step   80000
 set gate_buffer BUFx16f_ASAP7_75t_SL
 # The net below a clkbuf_regs_* buffer above a register's clock pin, or NULL
@@ -420,10 +446,7 @@ if { [llength $gate_flops] > 0 } {
   if { [register_tree_root [[lindex $gate_flops 0] findITerm CLK]] eq "NULL" } {
     error "eco: the gate flops are not on the top's register tree"
   }
-  set root_net [$block findNet clk_top]
-  if { $root_net eq "NULL" || [$root_net getFirstOutput] eq "NULL" } {
-    error "eco: no driven clk_top net"
-  }
+  set root_net [register_tree_root [[lindex $gate_flops 0] findITerm CLK]]
   lassign [[$root_net getFirstOutput] getAvgXY] found root_x root_y
   set xs {}; set ys {}
   foreach inst $gate_flops {
@@ -468,8 +491,67 @@ if { [llength $gate_flops] > 0 } {
     dict set clock_split [$net getName] 1
     incr index
   }
-  puts "eco: the gate flops' line has $index buffers over [expr { $length / 1000.0 }] um"
+  # Delay cells at the flops: engine-15's line from the root reached them at
+  # 580.8 ps at SS, extracted, 94.5 ps before the port registers' mean of
+  # 675.3 ps (sign-off port register skew, 55.6 ps allowed), after the clock
+  # wire splits above had sped up the tree's upper levels.
+  set gate_delay_cells [expr { [info exists ::env(ECO_GATE_DELAY)] ? $::env(ECO_GATE_DELAY) : 0 }]
+  for { set k 0 } { $k < $gate_delay_cells } { incr k } {
+    set name eco_gate_delay_$k
+    insert_buffer -buffer_cell $::env(ENGINE_CLOCK_DELAY_CELL) -load_pins $gate_pins \
+      -location [list [ord::dbu_to_microns $target_x] [ord::dbu_to_microns $target_y]] \
+      -buffer_name $name -net_name ${name}_net
+    set net [[[lindex $gate_flops 0] findITerm CLK] getNet]
+    $net setSigType CLOCK
+    dict set clock_split [$net getName] 1
+  }
+  puts "eco: the gate flops' line has $index buffers over [expr { $length / 1000.0 }] um and\
+    $gate_delay_cells delay cells"
 }
+
+# -----------------------------------------------------------------------------
+# cfg_clk delay
+# -----------------------------------------------------------------------------
+# The gate flops' s_axil paths launch at core_clk and are timed against the
+# mean cfg_clk arrival at the register port (640 ps at SS on engine-13):
+# their clock-to-output and gates (about 150 ps at SS) must fit in 178 ps
+# after that mean for setup, and their shortest path must reach 8 ps past it
+# for hold. Sign-off's port register skew holds the gate flops within 55.6 ps
+# of core_clk's port registers' mean. ECO_CFG_DELAY delay cells on the
+# cfg_clk multiplexer's functional input (A1) move every cfg_clk register
+# about 25 ps each at SS in the modes that run on cfg_clk; the port budgets
+# on cfg_clk count from its mean arrival and move with it. In shift and
+# capture the multiplexer passes scan_clk, which they do not delay: engine-15
+# put them on the multiplexer's output, and sign-off found shift-mode hold
+# misses from core_clk's registers into cfg_clk's (-49.5 ps at SS) and at the
+# s_axil outputs (-62.1 ps), which the ECO's repair on the flow's functional
+# SDC does not see.
+set cfg_delay_cells [expr { $eco_pass == 1 && [info exists ::env(ECO_CFG_DELAY)] ? $::env(ECO_CFG_DELAY) : 0 }]
+set cfg_mux [$block findInst u_clocking.u_mux_cfg.u_cell]
+if { $cfg_delay_cells > 0 && $cfg_mux eq "NULL" } {
+  error "eco: no cfg_clk multiplexer u_clocking.u_mux_cfg.u_cell"
+}
+for { set k 0 } { $k < $cfg_delay_cells } { incr k } {
+  set net [[$cfg_mux findITerm A1] getNet]
+  dict set clock_split [$net getName] 1
+  lassign [$cfg_mux getLocation] x y
+  set name eco_cfg_delay_$k
+  insert_buffer -buffer_cell $::env(ENGINE_CLOCK_DELAY_CELL) -load_pins [get_pins u_clocking.u_mux_cfg.u_cell/A1] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+}
+# Every net next to the new cells is a clock net and may change
+foreach inst [$block getInsts] {
+  if { [string match eco_cfg_delay_* [$inst getName]] } {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+        $net setSigType CLOCK
+        dict set clock_split [$net getName] 1
+      }
+    }
+  }
+}
+puts "eco: $cfg_delay_cells delay cells at the cfg_clk multiplexer"
 
 # -----------------------------------------------------------------------------
 # Useful skew at setup misses
@@ -545,6 +627,51 @@ if { [env_var_equals ECO_STEP probe] } {
   exit
 }
 
+# -----------------------------------------------------------------------------
+# Vt swap at setup misses
+# -----------------------------------------------------------------------------
+# The m_axis_tvalid register lies between two half-period budgets (from
+# m_axis_tready and to the m_axis_tvalid pin), 340 um from the pins, and
+# useful skew has no room there (engine-15: -29.7 ps at its D pin, -2.4 ps at
+# the pin, SS, flow extraction). Each LVT cell that drives a net of a path
+# that misses setup at SS, its launching register included, takes the SLVT
+# cell of the same footprint, in two rounds. The routes stay as they are.
+set vt_swaps 0
+for { set round 0 } { $round < 2 } { incr round } {
+  set swaps [dict create]
+  foreach path_end [violating_ends slow max] {
+    if { [sta::time_sta_ui [$path_end slack]] > -0.5 } {
+      continue
+    }
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal] } {
+        continue
+      }
+      set net [$iterm getNet]
+      set inst [$iterm getInst]
+      if { $net eq "NULL" || [$net getSigType] eq "CLOCK" } {
+        continue
+      }
+      if { [regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base] } {
+        dict set swaps [$inst getName] ${base}_ASAP7_75t_SL
+      }
+    }
+  }
+  if { [dict size $swaps] == 0 } {
+    break
+  }
+  dict for { name cell } $swaps {
+    if { [[ord::get_db] findMaster $cell] eq "NULL" } {
+      continue
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+    incr vt_swaps
+  }
+  puts "eco: Vt round $round, [dict size $swaps] cells on setup misses"
+}
+puts "eco: $vt_swaps cells swapped to SLVT"
+
 # Clock nets take no buffers
 set held_nets {}
 foreach net [$block getNets] {
@@ -589,9 +716,25 @@ for { set round 0 } { $round < 3 } { incr round } {
   foreach pin $drivers {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     set name eco_slew_$slew_buffers
+    set old_name [get_full_name [get_nets -of_objects $pin]]
     insert_buffer -buffer_cell $slew_buffer -net [get_nets -of_objects $pin] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name $name -net_name ${name}_net
+    # The buffer's new net takes the guides of the net it was split from. On
+    # engine-14 such a net (eco_slew_3, to m_axis_tready's input buffer) kept
+    # the incremental global route's guides and was routed as a detour.
+    set driver_net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$driver_net getITerms] {
+      set inst [$iterm getInst]
+      if { [string match ${name}* [$inst getName]] } {
+        foreach side { A Y } {
+          set side_net [[$inst findITerm $side] getNet]
+          if { [$side_net getName] ne $old_name && [dict exists $original_guides $old_name] } {
+            dict set split_parents [$side_net getName] $old_name
+          }
+        }
+      }
+    }
     incr slew_buffers
   }
 }
@@ -841,6 +984,59 @@ dict for { net_name entries } $guide_sources {
   }
 }
 
+# A changed net with no guides to take (the gate flops' line, the cfg_clk
+# delay cells, hold buffers) keeps the incremental global route's guides where
+# its pins lie within SHORT_NET of each other. A longer one gets guides of its
+# own: a corridor over its pins' bounding box on M4 to M7, and at each pin a
+# stack from M1 to M4. On engine-14 the line's first hop (80 um) took the
+# incremental guides and was routed at 67.6 fF and 18.2 kOhm (622 ps at SS).
+set short_net  20000
+set corridor   3000
+set pin_margin 1500
+set corridor_nets 0
+dict for { net_name net } $changed_nets {
+  if { [dict exists $guide_sources $net_name] || [$net isSpecial] } {
+    continue
+  }
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y]
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend points [list $x $y]
+  }
+  if { [llength $points] < 2 } {
+    continue
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set x_min [tcl::mathfunc::min {*}$xs]; set x_max [tcl::mathfunc::max {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]; set y_max [tcl::mathfunc::max {*}$ys]
+  if { $x_max - $x_min + $y_max - $y_min <= $short_net } {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set box [list [expr { $x_min - $corridor }] [expr { $y_min - $corridor }] \
+             [expr { $x_max + $corridor }] [expr { $y_max + $corridor }]]
+  for { set level 4 } { $level <= 7 } { incr level } {
+    add_guide $net $level [expr { min($level + 1, 7) }] $box 0
+  }
+  foreach point $points {
+    lassign $point x y
+    set box [list [expr { $x - $pin_margin }] [expr { $y - $pin_margin }] \
+               [expr { $x + $pin_margin }] [expr { $y + $pin_margin }]]
+    for { set level 1 } { $level <= 4 } { incr level } {
+      add_guide $net $level [expr { $level + 1 }] $box [expr { $level == 1 }]
+    }
+  }
+  incr corridor_nets
+}
+puts "eco: $corridor_nets new nets over [expr { $short_net / 1000 }] um given corridor guides on M4 to M7"
+
 set unguided 0
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getTermCount] > 1 && [llength [$net getGuides]] == 0 } {
@@ -914,12 +1110,6 @@ global_connect
 # ended with 186 violations in the spine, after a second route that DRT-1231
 # started.
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
-# A second pass adds the first's count, whose violations its route leaves
-if { $eco_pass == 2 } {
-  set marker [open $::env(RESULTS_DIR)/5_4_eco.violations]
-  set violations [expr { $violations + [string trim [read $marker]] }]
-  close $marker
-}
 set marker [open $::env(RESULTS_DIR)/5_4_eco.violations w]
 puts $marker $violations
 close $marker

@@ -10,6 +10,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_route.sdc
+set block [ord::get_db_block]
 
 set marker $::env(RESULTS_DIR)/5_4_eco.violations
 if { ![file exists $marker] } {
@@ -46,4 +47,68 @@ if { $violations > 0 } {
   check_placement
   global_connect
 }
-write_db $::env(RESULTS_DIR)/5_route.odb
+# Routed length of the ECO's nets. A net next to an ECO cell whose wire is
+# over twice its pins' half-perimeter and 40 um longer stops the stage:
+# engine-14's gate clock line and a slew buffer's net were routed as
+# detours of several times their length and were only found at sign-off.
+proc wire_length { wire } {
+  set total 0
+  set paths  [odb::dbWirePathItr]
+  set path   [odb::dbWirePath]
+  set shape  [odb::dbWirePathShape]
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $shape] } {
+      set box [$shape cget -shape]
+      if { ![$box isVia] } {
+        set total [expr { $total + max([$box getDX], [$box getDY]) }]
+      }
+    }
+  }
+  return $total
+}
+
+set detours 0
+set checked 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+    continue
+  }
+  set eco 0
+  foreach iterm [$net getITerms] {
+    if { [string match eco_* [[$iterm getInst] getName]] } {
+      set eco 1
+      break
+    }
+  }
+  if { !$eco } {
+    continue
+  }
+  set xs {}; set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x; lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend xs $x; lappend ys $y
+  }
+  set hpwl [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set length [wire_length [$net getWire]]
+  incr checked
+  if { $length > 2 * $hpwl + 40000 } {
+    puts [format "eco reroute: detour on %s, %.1f um routed for %.1f um of pins" [$net getName] \
+            [expr { $length / 1000.0 }] [expr { $hpwl / 1000.0 }]]
+    incr detours
+  }
+}
+puts "eco reroute: $checked nets of the ECO's cells checked, $detours detours"
+if { $detours > 0 } {
+  error "eco reroute: $detours of the ECO's nets were routed as detours"
+}
+
+# ECO_REROUTE_OUT names the result: 5_4_eco_pass1.odb after the first pass,
+# which the second pass reads, and 5_route.odb after the second
+set out [expr { [info exists ::env(ECO_REROUTE_OUT)] ? $::env(ECO_REROUTE_OUT) : "5_route.odb" }]
+write_db $::env(RESULTS_DIR)/$out

@@ -153,6 +153,19 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_REPORT_METRICS    = 1
 
 # -----------------------------------------------------------------------------
+# Post-route ECO
+# -----------------------------------------------------------------------------
+# Read by flow/scripts/engine_eco.tcl where make runs with ENGINE_ECO=1.
+# Delay cells, about 25 to 30 ps each at SS, put at the first pass on the
+# cfg_clk multiplexer's functional input and at the end of the register port
+# gate flops' clock line, so that those flops sit at core_clk's port register
+# mean and meet their s_axil output budgets, which count from cfg_clk's mean
+# arrival (engine_eco.tcl). engine-15 had 3 on cfg_clk's multiplexer output
+# and none on the line: the gate flops came 94.5 ps before the mean.
+export ECO_CFG_DELAY          = 2
+export ECO_GATE_DELAY         = 3
+
+# -----------------------------------------------------------------------------
 # Final
 # -----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL   = flow/scripts/engine_final.tcl
