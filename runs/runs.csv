@@ -26,3 +26,4 @@ engine-12,2026-12-23,cd80dad,engine,GDS and whole sign-off (OPEN: 26 passed; sla
 tile-13,2026-12-23,61803e5,tile,GDS and whole sign-off (PASS),47075,55.38,3.0,,10.4,0,0,21291
 engine-13,2026-12-23,702b346,engine,GDS and whole sign-off (OPEN: 26 passed; slack clocks electrical pending),37496,,-135.6,,-31.1,0,0,121761
 engine-14,2026-12-24,98aba03,engine,GDS and whole sign-off (OPEN: 26 passed; slack clocks electrical pending; not adopted),39061,79.87,-597.9,,0.1,0,0,121761
+engine-15,2026-12-24,aaaf9d9 (earlier form of its ECO),engine,GDS and whole sign-off (FAIL: record; 26 passed; slack clocks electrical open; not adopted),,,-107.8,,-62.1,0,0,

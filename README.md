@@ -54,6 +54,26 @@ and -597.9 ps from m_axis_tready, and carry the six slew misses left. The
 ECO stays opt-in (ENGINE_ECO=1), and the default flow builds engine-13's
 layout.
 
+engine-15 (runs/engine-15.rst) ran the ECO again on engine-13's routed
+database with guides of its own for the new nets, a reroute and extraction
+between its two passes, and a check that stops the stage on any ECO net
+routed as a detour (it fails on engine-14's database). No net detoured and
+no router violation was left; the flow's final report read setup misses
+only at the m_axis_tvalid register (-29.7 ps at SS) and hold passing at FF.
+Sign-off, however, failed the record check and left slack, clocks and
+electrical open: the three cfg_clk delay cells, placed on the multiplexer's
+output, also delayed cfg_clk's registers in shift mode (hold -49.5 ps at
+SS, s_axil output hold -62.1 ps), the gate flops' new clock line came 94.5
+ps before the port registers' mean (port register skew), scan_in[13]'s old
+hold buffers then missed setup into the earlier gate flop (-107.8 ps), and
+two slew pins (0.394 ns) and five clock pins at TT (76.9 ps) were left. It
+is not adopted. The ECO script has since moved the cfg_clk cells to the
+multiplexer's functional input, added delay cells at the end of the gate
+flops' line, a Vt swap at setup misses, a 290 ps slew target and clock
+splits in the second pass; that form has not been run. A trial that held
+the stream output's registers beside m_axis_tready during global placement
+stopped at global routing on congestion (GRT-0232).
+
 The first full pass took both levels through clock tree, routing and GDS and
 ran every sign-off check at each level (tile-10, engine-09). The second pass
 made the fixes those results called for: the register port's reset gate (a
@@ -155,11 +175,10 @@ Open, each with its figure above or in signoff/pending:
 
 - the engine's slack (AXI4-Lite outputs and m_axis_tready at SS, hold at FF),
   clocks (port register skew, clock slew at TT) and electrical (slews behind
-  long wires) classes. The post-route ECO (ENGINE_ECO=1) fixes hold and
-  the clock wires' slews, but on engine-14 its new nets without a parent
-  net took detoured routes, and its second pass repaired on an extraction
-  that held them; those nets need guides of their own on the clock layers
-  before the ECO can be adopted. The stream output's m_axis_tvalid register
+  long wires) classes. The post-route ECO (ENGINE_ECO=1) now routes its
+  new nets without detours (engine-15), but its cfg_clk delay and the gate
+  flops' clock line need the changes made after engine-15, which have not
+  been run, before it can be adopted. The stream output's m_axis_tvalid register
   sits 340 um from the m_axis pins between two half-period budgets, and
   moving it needs its other nets buffered (a trial move left -1377 ps);
 - insertion delay (817.6 ps against 595 ps) and skew across the hierarchy
@@ -197,12 +216,12 @@ addresses say so.
   ENGINE_TILE_LATENCY_PS is set; the engine now uses
   flow/scripts/engine_post_cts.tcl. It was left in place because any change
   to that file reruns the tile from its clock tree.
-- The post-route ECO's new nets that have no parent net (the gate flops'
-  clock line, and a second-pass slew buffer's net on m_axis_tready) take
-  the guides of its incremental global route. On engine-14 two of them
-  were routed as detours of 65 to 68 fF (18.2 kOhm for an 80 um hop), and
-  the ECO does not check a new net's routed length before it counts its
-  timing. Its estimates of the split clock nets also differed from their
+- The post-route ECO repairs hold on the flow's functional SDC only. Shift
+  and capture hold is seen first at sign-off; on engine-15 a cfg_clk delay
+  that reached shift mode gave -49.5 ps there. On engine-14 two new nets
+  without a parent net took detoured routes (18.2 kOhm for an 80 um hop);
+  since engine-15 such nets get corridor guides and each reroute stops on
+  a detour. Its estimates of the split clock nets also differed from their
   extraction: after the first pass, 83 registers behind the reduction's
   split leaves missed hold at FF by up to 37.1 ps in a trial, which is why
   the second pass exists.
@@ -269,7 +288,7 @@ levels and the floorplan and scan target check.
 | make place-tile, place-tile-detailed, cts-tile, route-tile, tile | Tile flow stages |
 | make abstract-tile | Tile LEF and Liberty, one corner per session |
 | make tile-latency | The routed tile's mean early clock arrival at SS, which the engine's ENGINE_TILE_LATENCY_PS follows |
-| make place-engine, place-engine-detailed, cts-engine, route-engine, engine | Engine flow stages; ENGINE_ECO=1 adds the post-route ECO (two passes) and its reroute to route-engine, as engine-14 ran it |
+| make place-engine, place-engine-detailed, cts-engine, route-engine, engine | Engine flow stages; ENGINE_ECO=1 adds the post-route ECO (two passes, each rerouted) to route-engine, in a form not yet run (engine-15 ran an earlier one) |
 | make signoff-tile, signoff-engine | Whole sign-off runs |
 | make signoff-tile-shift, signoff-engine-shift | Power and IR drop under the shift workload |
 | make coverage-tile, coverage-engine | signoff's coverage check |
