@@ -110,5 +110,5 @@ slots*, read_valid, done) on free sites next to the m_axis_tready pin.
 Placement, resizing and the clock tree ran (worst setup after the tree's
 repair -73.9 ps, hold +5.0 ps, flow estimates), and global routing then
 stopped with GRT-0232 (routing congestion too high). Its congestion map
-was not read before the session ended, and the trial is not in the flow's
+was not read, and the trial is not in the flow's
 config.
