@@ -109,6 +109,10 @@ holding 16 registers of the stream output (m_axis_tvalid, remaining*,
 slots*, read_valid, done) on free sites next to the m_axis_tready pin.
 Placement, resizing and the clock tree ran (worst setup after the tree's
 repair -73.9 ps, hold +5.0 ps, flow estimates), and global routing then
-stopped with GRT-0232 (routing congestion too high). Its congestion map
-was not read, and the trial is not in the flow's
-config.
+stopped with GRT-0232 (routing congestion too high). Its last congestion
+report lists 11 global-routing cells over capacity by one track each, all
+horizontal, at x = 373.35 to 373.92 um and y = 137.9 to 149.9 um: the
+spine's east end, where it enters the east strip and where a 12% track
+reserve had overflowed on engine-12. The held registers' nets to the read
+side in the west strip add to the spine's east-west load there. The trial
+is not in the flow's config.
