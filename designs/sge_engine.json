@@ -83,7 +83,7 @@
       "traffic": "+test=traffic +seed=5",
       "bist_a": "+test=bist_a +sram_fault0=u_tile2.u_accumulator.g_bank[5].u_bank.u_ram:77:40:1:0 +sram_fault1=u_tile2.u_accumulator.g_bank[5].u_bank.u_ram:100:3:1:0 +sram_fault2=u_output_buffer.u_ram:0:100:1:5100 +sram_fault3=u_tile2.u_walker.u_pointer_ram:200:5:0:0",
       "bist_b": "+test=bist_b +sram_fault0=u_tile3.u_walker.u_nonzero_even:3:7:1:30000 +sram_fault1=u_tile1.u_walker.u_pointer_ram:200:31:0:30000 +sram_fault2=u_tile2.u_accumulator.g_bank[7].u_bank.u_ram:5:60:0:30000 +sram_fault3=u_tile0.u_accumulator.g_bank[7].u_bank.u_ram:20:33:0:40000",
-      "bist_c": "+test=bist_c +sram_fault0=u_tile3.u_walker.u_nonzero_odd:129:100:0:0 +sram_fault1=u_tile1.u_accumulator.g_bank[1].u_bank.u_ram:90:50:0:8000 +sram_fault2=u_tile1.u_accumulator.g_bank[2].u_bank.u_ram:20:9:1:8000 +sram_fault3=u_vector_buffer.u_half1:150:33:1:14000",
+      "bist_c": "+test=bist_c +sram_fault0=u_tile3.u_walker.u_nonzero_odd:129:100:0:0 +sram_fault1=u_tile1.u_accumulator.g_bank[1].u_bank.u_ram:90:50:0:8000 +sram_fault2=u_tile1.u_accumulator.g_bank[2].u_bank.u_ram:20:9:1:8000 +sram_fault3=u_vector_buffer.u_half1:150:33:1:14000 +sram_fault4=u_vector_buffer.u_half0:200:5:1:20000",
       "reset_core": "+test=reset_core +seed=11",
       "reset_cfg": "+test=reset_cfg +seed=12",
       "reset_both": "+test=reset_both +seed=13",

@@ -29,7 +29,8 @@ BIST_B_FAULTS  := +sram_fault0=u_tile3.u_walker.u_nonzero_even:3:7:1:30000 \
 BIST_C_FAULTS  := +sram_fault0=u_tile3.u_walker.u_nonzero_odd:129:100:0:0 \
                   +sram_fault1=u_tile1.u_accumulator.g_bank[1].u_bank.u_ram:90:50:0:8000 \
                   +sram_fault2=u_tile1.u_accumulator.g_bank[2].u_bank.u_ram:20:9:1:8000 \
-                  +sram_fault3=u_vector_buffer.u_half1:150:33:1:14000
+                  +sram_fault3=u_vector_buffer.u_half1:150:33:1:14000 \
+                  +sram_fault4=u_vector_buffer.u_half0:200:5:1:20000
 
 BENCH_RUNS     := workload transposed edges special traffic bist_a bist_b bist_c \
                   reset_core reset_cfg reset_both shift

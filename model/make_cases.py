@@ -555,6 +555,14 @@ def bist_expectations():
     expected = m.bist_record(bist_b_faults)
     assert expected[1:3] == (13, 1)
     records.append(m.bist_record_word(*expected))
+
+    # bist_c, fourth run: vector buffer half 0 joins in element 1 and fails
+    # later in it than half 1, so the record moves to the lower macro.
+    faults[0] = [(200, 5, 1, 0)]
+    assert m.march_first_failure(0, faults[0]) > m.march_first_failure(1, faults[1])
+    expected = m.bist_record(faults)
+    assert expected[1:4] == (0, 1, 200)
+    records.append(m.bist_record_word(*expected))
     return records
 
 
@@ -600,7 +608,8 @@ def main():
             print('%s: forward issue groups per tile %s' % (name, groups))
 
     write_hex(os.path.join(args.out, 'bist_out.hex'),
-              'Expected BIST_RECORD words: bist_a, clean run, bist_b, bist_c runs 1 to 3, bist_b last run.',
+              'Expected BIST_RECORD words: bist_a, clean run, bist_b, bist_c runs 1 to 3, bist_b last run, '
+              'bist_c run 4.',
               bist_expectations(), digits=8)
     write_hex(os.path.join(args.out, 'meta.hex'),
               'LANES the cases were generated for.', [lanes], digits=8)

@@ -177,7 +177,7 @@ module sge_engine_tb;
 
   logic [255:0] in_mem  [IN_BEATS];
   logic [255:0] out_mem [OUT_BEATS];
-  logic [31:0]  bist_mem [7];
+  logic [31:0]  bist_mem [8];
   logic [31:0]  meta_mem [1];
   string        data_set;
 
@@ -1787,9 +1787,25 @@ module sge_engine_tb;
 
   // Each run adds faults that appear once the run before has finished. Tile 3
   // holds a stuck-at-0 bit from the start. Tile 1 banks 1 and 2 follow, with
-  // the lower macro failing later in element 1, and vector buffer half 1 last.
+  // the lower macro failing later in element 1, then vector buffer half 1.
+  // Vector buffer half 0 comes last and fails later in element 1 than half 1.
   localparam real BIST_C_PAIR_NS   = 8000.0;
   localparam real BIST_C_VECTOR_NS = 14000.0;
+  localparam real BIST_C_HALF0_NS  = 20000.0;
+  localparam int  FAULT_SLOTS      = 8;
+
+  // The fourth run needs a fifth fault, which not every configuration of this
+  // run plants, so it follows only when a fault names vector buffer half 0.
+  function automatic bit fault_planted(input string path);
+    string spec;
+    for (int f = 0; f < FAULT_SLOTS; f++) begin
+      if ($value$plusargs($sformatf("sram_fault%0d=%%s", f), spec)
+          && spec.len() > path.len() && spec.substr(0, path.len() - 1) == path
+          && spec[path.len()] == ":")
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   task automatic test_bist_c();
     mbist_mode = 1'b1;
@@ -1808,6 +1824,17 @@ module sge_engine_tb;
     while ($realtime < BIST_C_VECTOR_NS + 200.0) @(posedge core_clk);
     core_reset_with_mode(1'b1);
     run_bist(1'b1, bist_mem[5], "with a fault in vector buffer half 1");
+
+    if (fault_planted("u_vector_buffer.u_half0")) begin
+      if ($realtime > BIST_C_HALF0_NS)
+        fail("third run ran into the time the vector buffer half 0 fault appears");
+      while ($realtime < BIST_C_HALF0_NS + 200.0) @(posedge core_clk);
+      core_reset_with_mode(1'b1);
+      run_bist(1'b1, bist_mem[7], "with vector buffer half 0 failing after half 1");
+    end
+    else begin
+      $display("No fault planted in vector buffer half 0, so no fourth run");
+    end
     core_reset_with_mode(1'b1);
     read_expect(A_BIST_RECORD, 0);
   endtask

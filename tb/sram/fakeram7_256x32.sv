@@ -19,7 +19,7 @@ module fakeram7_256x32 (
   // ---------------------------------------------------------------------------
   // Fault hook
   // ---------------------------------------------------------------------------
-  localparam int FAULTS = 4;
+  localparam int FAULTS = 8;
 
   bit      fault_active  [FAULTS];
   int      fault_address [FAULTS];

@@ -19,7 +19,7 @@ module fakeram_256x64 (
   // ---------------------------------------------------------------------------
   // Fault hook
   // ---------------------------------------------------------------------------
-  localparam int FAULTS = 4;
+  localparam int FAULTS = 8;
 
   bit      fault_active  [FAULTS];
   int      fault_address [FAULTS];

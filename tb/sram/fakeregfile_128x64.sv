@@ -22,7 +22,7 @@ module fakeregfile_128x64 (
   // ---------------------------------------------------------------------------
   // Fault hook
   // ---------------------------------------------------------------------------
-  localparam int FAULTS = 4;
+  localparam int FAULTS = 8;
 
   bit      fault_active  [FAULTS];
   int      fault_address [FAULTS];

@@ -243,14 +243,21 @@ addresses say so.
 - The reduction writes the output buffer's data register field by field while
   the macro captures the previous word at the same edge, so it relies on hold
   repair at the macro's inputs.
-- Six mutants survive that no port shows or that change only timing: scan_out
-  and the delay line (the tiles' scan outputs are tied low in the RTL), the
-  output buffer's chip enable while idle, the arbiter's round-robin pointer,
-  bit 7 of a bank adder's product operand and one bit of a tile command
-  compare. The macro hold flops added at the freeze are exercised only by the
-  shift run on a netlist, so a mutant on them would survive the RTL bench.
-- One reachable arm stays uncovered: the BIST result for a fault in the
-  vector buffer's first half (rtl/sge_bist.sv), since no run plants one there.
+- Four mutants of sign-off's draw survive the RTL bench (engine-15 sign-off,
+  and a mutants run after bist_c gained its fourth BIST run). Two sit on scan
+  logic that is empty in the RTL, where the tiles' scan outputs are tied low:
+  scan_out[12] of the chain hops and a node of the stagger delay line. Only
+  the chain shift on the final netlists (make netsim) reaches them. The third
+  holds the output buffer's macro enabled while idle, which changes
+  m_axis_tdata only while m_axis_tvalid is low, where the interface leaves it
+  undefined. The fourth fixes a bit of tile 0's round-robin grant pointer,
+  which changes only the order of grants within an issue group; the
+  interface leaves that order free. A trace of every output port in every
+  run, on sign-off's unmutated and mutated netlists, was identical for the
+  scan and grant mutants, and for the chip enable differed only in
+  m_axis_tdata while m_axis_tvalid was low.
+  The macro hold flops added at the freeze are exercised only by the shift
+  run on a netlist, so a mutant on them would survive the RTL bench.
 - Only LANES = 4 runs in the engine bench. The walker's unit runs covered 3 to
   6 lanes, and at 5 and 6 lanes its one word a cycle caps the rate.
 
