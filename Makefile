@@ -204,9 +204,10 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_STAMPS)/cts.
 # takes. The router's copy of 5_route.odb is removed first, so that a failed
 # ECO leaves the stage undone. Sessions: extraction of the routed layout; the
 # first pass; a reroute of every net where its route left violations
-# (5_4_eco_pass1.odb); extraction of that; a second pass of slews and hold;
-# a reroute again (5_route.odb). Each reroute stops on an ECO net routed as
-# a detour. Its settings are config.mk's Post-route ECO section. It is
+# (5_4_eco_pass1.odb); extraction of that; a second pass of clock and signal
+# slews and hold; its reroute (5_4_eco_pass2.odb) and extraction; a third
+# pass alike; a reroute again (5_route.odb). Each reroute stops on an ECO net
+# routed as a detour. Its settings are config.mk's Post-route ECO section. It is
 # off by default: engine-14, which ran an earlier form of it, routed two of
 # its new nets as long detours and was not adopted (runs/engine-14.rst); the
 # default builds engine-13's layout.
@@ -223,6 +224,11 @@ ifeq ($(ENGINE_ECO),1)
 	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract2 ECO_STEP=extract \
 	  ECO_PASS=2
 	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_pass2 ECO_PASS=2
+	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco_reroute.tcl RUN_LOG_NAME_STEM=5_5_eco_reroute2 \
+	  ECO_REROUTE_OUT=5_4_eco_pass2.odb
+	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract3 ECO_STEP=extract \
+	  ECO_PASS=3
+	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_pass3 ECO_PASS=3
 	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco_reroute.tcl RUN_LOG_NAME_STEM=5_5_eco_reroute
 endif
 

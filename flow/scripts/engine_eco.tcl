@@ -11,28 +11,37 @@
 # a detailed route of the changed nets in their original guides. With
 # ECO_STEP=probe it stops before the slew buffers and prints the timing.
 #
-# Run record: engine-15 (runs/engine-15.rst) ran this ECO with the corridor
-# guides, the reroute between the passes and the reroute's detour check, but
-# before these later changes, which have not been run yet: the cfg_clk delay
-# cells moved from the multiplexer's output to its functional input (2 in
-# place of 3), the delay cells at the end of the gate flops' line, the Vt
-# swap at setup misses, the 290 ps slew target and the clock splits in the
-# second pass.
+# Run records: engine-15 (runs/engine-15.rst) ran the corridor guides, the
+# reroute between the passes and the reroute's detour check. engine-16
+# (runs/engine-16.rst) added the cfg_clk delay cells on the multiplexer's
+# functional input, the delay cells at the end of the gate flops' line, the
+# Vt swap at setup misses, the 290 ps slew target and the clock splits in the
+# second pass. The third pass, the SDC read again on the extraction and the
+# removal of hold buffers at setup misses followed engine-16.
 #
-# A second pass (ECO_PASS=2) starts from the first's database and its
-# extraction, and repairs slews and hold again. On engine-14's trial the first
-# pass left 83 hold misses at FF (to -37.1 ps) once extracted, at registers
-# behind the split leaf nets of the reduction, where the estimates of the
-# new clock nets had served its repair.
+# Later passes (ECO_PASS=2 and 3) start from the pass before's database and
+# its extraction, and repair clock and signal slews and hold again. On
+# engine-14's trial the first pass left 83 hold misses at FF (to -37.1 ps)
+# once extracted, at registers behind the split leaf nets of the reduction,
+# where the estimates of the new clock nets had served its repair. On
+# engine-16 the second pass left 23 at FF (-14.7 ps) and 81 slew pins over
+# 290 ps at SS, again on the estimates of its own new nets, which its
+# extraction and sign-off then read alike: a third pass repairs them.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set eco_pass [expr { [env_var_equals ECO_PASS 2] ? 2 : 1 }]
-# The second pass starts from the first's database after its reroute
-# (engine_eco_reroute.tcl with ECO_REROUTE_OUT=5_4_eco_pass1.odb), so that
+set eco_pass [expr { [info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1 }]
+if { $eco_pass ni {1 2 3} } {
+  error "eco: ECO_PASS must be 1, 2 or 3"
+}
+set previous_pass [expr { $eco_pass - 1 }]
+# A later pass starts from the pass before's database after its reroute
+# (engine_eco_reroute.tcl with ECO_REROUTE_OUT=5_4_eco_passN.odb), so that
 # its extraction holds no router violation and no route that the reroute
 # then changes. On engine-14 the second pass read the first's own route,
 # with 337 violations, and buffered hold misses that the reroute removed.
-load_design [expr { $eco_pass == 1 ? "5_3_fillcell.odb" : "5_4_eco_pass1.odb" }] 5_route.sdc
+# The placement's SDC has no reference pins, so that the flow SDC can be read
+# over it on the extraction below (see Port budgets)
+load_design [expr { $eco_pass == 1 ? "5_3_fillcell.odb" : "5_4_eco_pass${previous_pass}.odb" }] 3_place.sdc
 set_propagated_clock [all_clocks]
 
 set block     [ord::get_db_block]
@@ -58,7 +67,7 @@ proc read_corners { spef } {
 # found violations everywhere (187,000 at a fifth of its first pass on the
 # unchanged base run). The extraction before the ECO therefore has a session
 # of its own (ECO_STEP=extract), and the one after it follows write_db.
-set before_spef $::env(RESULTS_DIR)/[expr { $eco_pass == 1 ? "5_4_eco_before.spef" : "5_4_eco_pass1.spef" }]
+set before_spef $::env(RESULTS_DIR)/[expr { $eco_pass == 1 ? "5_4_eco_before.spef" : "5_4_eco_pass${previous_pass}.spef" }]
 if { [env_var_equals ECO_STEP extract] } {
   extract_spef $before_spef
   exit
@@ -117,6 +126,41 @@ set_max_transition 290 [current_design]
 
 set figures [dict create]
 read_corners $before_spef
+
+# Port budgets
+# Port budgets count from the mean clock arrival at the registers, and the
+# SDC written after the tree names the register that was nearest to the mean
+# of the tree's estimates (u_sequencer.cmd_op[0] for core_clk). Sign-off
+# picks its own on its extraction (u_reduce.g_pair[0].u_low.sum[24], 712 ps
+# at SS on engine-16), where scan_in[13] missed setup by 37.4 ps while the
+# flow's final report did not list it. The flow SDC is read on the
+# extraction, so that both count from the same mean, and the extraction
+# again after it, as a load set in a session is timed wrongly until then.
+# OpenSTA cannot replace an input delay that has a reference pin, so the
+# session starts from the placement's SDC, which has none.
+# The flow SDC leaves setup at the scan inputs untimed, so that repair does
+# not buffer the chain hops for 900 MHz, but sign-off's functional modes time
+# it, and scan_in[13]'s miss above lay there. The ECO adds no buffer for
+# setup, so it reads a copy without that false path (OpenSTA has no
+# reset_path) and times them as sign-off does.
+set file [open $::env(FLOW_SDC_FILE)]
+set sdc_text [read $file]
+close $file
+set scan_input_path {set_false_path -setup -to [get_pins -quiet -hierarchical */SI]}
+if { [string first $scan_input_path $sdc_text] < 0 } {
+  error "eco: the flow SDC no longer holds the scan inputs' setup false path"
+}
+set eco_sdc $::env(OBJECTS_DIR)/eco_flow.sdc
+set file [open $eco_sdc w]
+puts -nonewline $file [string map [list $scan_input_path ""] $sdc_text]
+close $file
+set ::clock_tree_built 1
+read_sdc $eco_sdc
+set_propagated_clock [all_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+set_max_transition 290 [current_design]
+read_corners $before_spef
+puts "eco: port budgets count from [lsort [array names ::clock_arrival::chosen]]"
 count_figures before
 print_figures
 
@@ -416,7 +460,7 @@ proc register_tree_root { iterm } {
 
 set gate_flops {}
 set gate_names [dict create]
-foreach path_end [expr { $eco_pass == 2 ? {} : [find_timing_paths -to [get_ports {s_axil_*ready s_axil_*valid}] -path_delay max \
+foreach path_end [expr { $eco_pass > 1 ? {} : [find_timing_paths -to [get_ports {s_axil_*ready s_axil_*valid}] -path_delay max \
                     -scenes slow -group_path_count 10000 -endpoint_path_count 100 -unique_paths_to_endpoint] }] {
   # The path's pins run from the endpoint back to the clock's source; the
   # launching register is the one whose CLK pin lies on it
@@ -554,6 +598,55 @@ foreach inst [$block getInsts] {
 puts "eco: $cfg_delay_cells delay cells at the cfg_clk multiplexer"
 
 # -----------------------------------------------------------------------------
+# Port registers
+# -----------------------------------------------------------------------------
+# Sign-off holds every register on a port path within 5% of the period
+# (55.6 ps) of core_clk's mean arrival at each corner. Each core_clk port
+# register's offset from that mean at SS, midway between early and late as
+# sign-off takes it, in ps. Clocks, resets and the test controls, which
+# sign-off holds by case analysis, reach no port register.
+set port_keep 45
+proc port_register_offsets { } {
+  lassign [::clock_arrival::measure core_clk] clock_name latencies means
+  if { ![dict exists $means slow] } {
+    error "eco: no core_clk arrivals at the slow corner"
+  }
+  set mean [dict get $means slow]
+  set registers [dict create]
+  foreach port [all_inputs] {
+    if { [get_full_name $port] in {core_clk cfg_clk scan_clk core_rst_n cfg_rst_n scan_en scan_mode mbist_mode} } {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm ne "NULL" && $iterm ne "" && [[$iterm getMTerm] getName] ne "SE" } {
+        dict set registers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm ne "NULL" && $iterm ne "" } {
+        dict set registers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  set offsets [dict create]
+  dict for { name inst } $registers {
+    if { [$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set pin [get_pins "$name/CLK"]
+    if { [dict exists $latencies $pin slow] } {
+      dict set offsets $name [expr { ([dict get $latencies $pin slow] - $mean) * 1e12 }]
+    }
+  }
+  puts [format "eco: %d core_clk port registers, mean %.1f ps at SS" [dict size $offsets] [expr { $mean * 1e12 }]]
+  return $offsets
+}
+
+# -----------------------------------------------------------------------------
 # Useful skew at setup misses
 # -----------------------------------------------------------------------------
 # m_axis_tready reaches the stream output's beat counter from the east edge
@@ -561,7 +654,10 @@ puts "eco: $cfg_delay_cells delay cells at the cfg_clk multiplexer"
 # about 70 ps before the top's mean. A register that misses setup at SS takes
 # delay cells on its clock pin where the paths it launches have the slack for
 # them, less SKEW_MARGIN: one cell a SKEW_STEP of the miss, rounded up, as
-# far as that slack allows. Hold repair below takes the hold they cost.
+# far as that slack allows, and for a port register as far as PORT_KEEP
+# after the mean. On engine-16, without that bound, the stream output's
+# remaining count came 66.9 ps after the mean. Hold repair below takes the
+# hold they cost.
 set skew_cell   $::env(ENGINE_CLOCK_DELAY_CELL)
 set skew_step   25
 set skew_margin 15
@@ -578,6 +674,7 @@ foreach path_end [expr { $eco_pass == 1 ? [violating_ends slow max] : {} }] {
     }
   }
 }
+set port_offsets [expr { [dict size $misses] > 0 ? [port_register_offsets] : {} }]
 dict for { inst need } $misses {
   set clk [$inst findITerm CLK]
   if { $clk eq "NULL" || [[$inst getMaster] isBlock] } {
@@ -586,6 +683,9 @@ dict for { inst need } $misses {
   set launch [find_timing_paths -from [get_pins "[$inst getName]/CLK"] -path_delay max -scenes slow \
                 -group_path_count 1]
   set room [expr { [llength $launch] ? [sta::time_sta_ui [[lindex $launch 0] slack]] - $skew_margin : 1e9 }]
+  if { [dict exists $port_offsets [$inst getName]] } {
+    set room [expr { min($room, $port_keep - [dict get $port_offsets [$inst getName]]) }]
+  }
   set cells [expr { min(int(ceil($need / $skew_step)), int(floor($room / ($skew_step + 1)))) }]
   if { $cells < 1 } {
     puts "eco: [$inst getName] misses by [format %.1f $need] ps, its launch slack leaves no room"
@@ -613,6 +713,47 @@ dict for { key names } $skew_groups {
 }
 puts "eco: $skew_cells delay cells for useful skew"
 
+# -----------------------------------------------------------------------------
+# Port register skew
+# -----------------------------------------------------------------------------
+# On engine-16 the stream output's skid registers came 76.2 ps before the
+# mean at SS (sign-off port register skew, 12 of 809 over) once the first
+# pass had split their leaf nets. A port register more than PORT_KEEP before
+# the mean at SS takes delay cells on its clock pin, one a SKEW_STEP of the
+# excess, rounded up. One that is late by as much is only reported, as no
+# cell makes it earlier.
+set port_cells     0
+set late_registers 0
+set early_groups   [dict create]
+dict for { name offset } [port_register_offsets] {
+  if { $offset > $port_keep } {
+    puts [format "eco: port register %s %.1f ps after the mean" $name $offset]
+    incr late_registers
+  } elseif { $offset < -$port_keep } {
+    set cells [expr { int(ceil((-$offset - $port_keep) / $skew_step)) }]
+    set clk [[$block findInst $name] findITerm CLK]
+    dict lappend early_groups [list [[$clk getNet] getName] $cells] "$name/CLK"
+  }
+}
+dict for { key names } $early_groups {
+  lassign $key net_name cells
+  set pins [lmap name $names { get_pins $name }]
+  dict set clock_split $net_name 1
+  for { set k 0 } { $k < $cells } { incr k } {
+    set name eco_port_skew_$port_cells
+    insert_buffer -buffer_cell $skew_cell -load_pins $pins -buffer_name $name -net_name ${name}_net
+    set new_net [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getName]
+    [$block findNet $new_net] setSigType CLOCK
+    dict set clock_split $new_net 1
+    if { $new_net ne $net_name } {
+      dict set split_parents $new_net $net_name
+    }
+    incr port_cells
+  }
+  puts "eco: $cells delay cells ahead of [llength $names] port registers on $net_name"
+}
+puts "eco: $port_cells delay cells ahead of early port registers, $late_registers registers late"
+
 if { [env_var_equals ECO_STEP probe] } {
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay min -group_path_count 5 -format end
@@ -628,6 +769,57 @@ if { [env_var_equals ECO_STEP probe] } {
 }
 
 # -----------------------------------------------------------------------------
+# Hold buffers at setup misses
+# -----------------------------------------------------------------------------
+# engine-13's repair put 20 hold buffers between scan_in[13] and the gate
+# flop u_sync_cfg_port.q while that flop was clocked 85 ps after the mean. On
+# the gate flops' own line it came before the mean, and sign-off found the
+# chain 37.4 ps over setup at SS in func and mbist (engine-16). On a path
+# that misses setup at SS, hold buffers are removed one at a time, nearest
+# the endpoint first, until its setup slack reaches HOLD_SETUP_KEEP or its
+# hold slack at the fast corner falls below HOLD_KEEP, about two such buffers
+# there. On engine-16's database two of the 20 took the miss to +4.2 ps, and
+# left 122.9 ps of hold at FF.
+set hold_keep       30
+set hold_setup_keep 10
+set hold_removed 0
+set hold_chains  {}
+foreach path_end [violating_ends slow max] {
+  set names {}
+  foreach pin [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]] } {
+      lappend names [$inst getName]
+    }
+  }
+  if { [llength $names] > 0 } {
+    lappend hold_chains [list [$path_end pin] $names]
+  }
+}
+# A search frees the path ends of the one before, so each slack is read at once
+proc end_slack { pin side corner } {
+  set path_end [lindex [find_timing_paths -to $pin -path_delay $side -scenes $corner] 0]
+  expr { $path_end eq "" ? 1e9 : [sta::time_sta_ui [$path_end slack]] }
+}
+foreach chain $hold_chains {
+  lassign $chain end_pin names
+  foreach name $names {
+    if { [end_slack $end_pin max slow] >= $hold_setup_keep || [end_slack $end_pin min fast] < $hold_keep } {
+      break
+    }
+    remove_buffers [list $name]
+    incr hold_removed
+  }
+  puts [format "eco: hold buffers before %s, setup %.1f ps at SS, hold %.1f ps at FF" \
+          [get_full_name $end_pin] [end_slack $end_pin max slow] [end_slack $end_pin min fast]]
+}
+puts "eco: $hold_removed hold buffers removed at setup misses"
+
+# -----------------------------------------------------------------------------
 # Vt swap at setup misses
 # -----------------------------------------------------------------------------
 # The m_axis_tvalid register lies between two half-period budgets (from
@@ -636,6 +828,7 @@ if { [env_var_equals ECO_STEP probe] } {
 # the pin, SS, flow extraction). Each LVT cell that drives a net of a path
 # that misses setup at SS, its launching register included, takes the SLVT
 # cell of the same footprint, in two rounds. The routes stay as they are.
+# Hold buffers keep their Vt, as their delay is what they are there for.
 set vt_swaps 0
 for { set round 0 } { $round < 2 } { incr round } {
   set swaps [dict create]
@@ -650,7 +843,7 @@ for { set round 0 } { $round < 2 } { incr round } {
       }
       set net [$iterm getNet]
       set inst [$iterm getInst]
-      if { $net eq "NULL" || [$net getSigType] eq "CLOCK" } {
+      if { $net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match hold* [$inst getName]] } {
         continue
       }
       if { [regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base] } {
@@ -1114,7 +1307,7 @@ set marker [open $::env(RESULTS_DIR)/5_4_eco.violations w]
 puts $marker $violations
 close $marker
 
-set after_spef $::env(RESULTS_DIR)/[expr { $eco_pass == 1 ? "5_4_eco_after.spef" : "5_4_eco_after2.spef" }]
+set after_spef $::env(RESULTS_DIR)/[expr { $eco_pass == 1 ? "5_4_eco_after.spef" : "5_4_eco_after${eco_pass}.spef" }]
 extract_spef $after_spef
 read_corners $after_spef
 count_figures after

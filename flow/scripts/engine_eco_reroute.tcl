@@ -108,7 +108,8 @@ if { $detours > 0 } {
   error "eco reroute: $detours of the ECO's nets were routed as detours"
 }
 
-# ECO_REROUTE_OUT names the result: 5_4_eco_pass1.odb after the first pass,
-# which the second pass reads, and 5_route.odb after the second
+# ECO_REROUTE_OUT names the result: 5_4_eco_pass1.odb and 5_4_eco_pass2.odb
+# after the first two passes, which the next pass reads, and 5_route.odb
+# after the last
 set out [expr { [info exists ::env(ECO_REROUTE_OUT)] ? $::env(ECO_REROUTE_OUT) : "5_route.odb" }]
 write_db $::env(RESULTS_DIR)/$out
