@@ -17,7 +17,7 @@
 # functional input, the delay cells at the end of the gate flops' line, the
 # Vt swap at setup misses, the 290 ps slew target and the clock splits in the
 # second pass. The third pass, the SDC read again on the extraction and the
-# removal of hold buffers at setup misses followed engine-16.
+# Vt swap of hold buffers at setup misses followed engine-16.
 #
 # Later passes (ECO_PASS=2 and 3) start from the pass before's database and
 # its extraction, and repair clock and signal slews and hold again. On
@@ -775,15 +775,14 @@ if { [env_var_equals ECO_STEP probe] } {
 # flop u_sync_cfg_port.q while that flop was clocked 85 ps after the mean. On
 # the gate flops' own line it came before the mean, and sign-off found the
 # chain 37.4 ps over setup at SS in func and mbist (engine-16). On a path
-# that misses setup at SS, hold buffers are removed one at a time, nearest
-# the endpoint first, until its setup slack reaches HOLD_SETUP_KEEP or its
-# hold slack at the fast corner falls below HOLD_KEEP, about two such buffers
-# there. On engine-16's database two of the 20 took the miss to +4.2 ps, and
-# left 122.9 ps of hold at FF.
+# that misses setup at SS, hold buffers take the SLVT cell one at a time,
+# nearest the endpoint first, until its setup slack reaches HOLD_SETUP_KEEP
+# or its hold slack at the fast corner falls below HOLD_KEEP. Removing them
+# instead stopped the incremental global route (GRT-0703).
 set hold_keep       30
 set hold_setup_keep 10
-set hold_removed 0
-set hold_chains  {}
+set hold_swapped    0
+set hold_chains     {}
 foreach path_end [violating_ends slow max] {
   set names {}
   foreach pin [[$path_end path] pins] {
@@ -792,7 +791,7 @@ foreach path_end [violating_ends slow max] {
       continue
     }
     set inst [$iterm getInst]
-    if { [string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]] } {
+    if { [string match hold* [$inst getName]] && [string match BUF*_ASAP7_75t_L [[$inst getMaster] getName]] } {
       lappend names [$inst getName]
     }
   }
@@ -811,13 +810,15 @@ foreach chain $hold_chains {
     if { [end_slack $end_pin max slow] >= $hold_setup_keep || [end_slack $end_pin min fast] < $hold_keep } {
       break
     }
-    remove_buffers [list $name]
-    incr hold_removed
+    set inst [$block findInst $name]
+    regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base
+    replace_cell [get_cells $name] [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
+    incr hold_swapped
   }
   puts [format "eco: hold buffers before %s, setup %.1f ps at SS, hold %.1f ps at FF" \
           [get_full_name $end_pin] [end_slack $end_pin max slow] [end_slack $end_pin min fast]]
 }
-puts "eco: $hold_removed hold buffers removed at setup misses"
+puts "eco: $hold_swapped hold buffers swapped to SLVT at setup misses"
 
 # -----------------------------------------------------------------------------
 # Vt swap at setup misses
