@@ -67,12 +67,24 @@ SS, s_axil output hold -62.1 ps), the gate flops' new clock line came 94.5
 ps before the port registers' mean (port register skew), scan_in[13]'s old
 hold buffers then missed setup into the earlier gate flop (-107.8 ps), and
 two slew pins (0.394 ns) and five clock pins at TT (76.9 ps) were left. It
-is not adopted. The ECO script has since moved the cfg_clk cells to the
-multiplexer's functional input, added delay cells at the end of the gate
-flops' line, a Vt swap at setup misses, a 290 ps slew target and clock
-splits in the second pass; that form has not been run. A trial that held
-the stream output's registers beside m_axis_tready during global placement
-stopped at global routing on congestion (GRT-0232).
+is not adopted. A trial that held the stream output's registers beside
+m_axis_tready during global placement stopped at global routing on
+congestion (GRT-0232).
+
+engine-16 (runs/engine-16.rst, commit b887c8a) ran the ECO with the
+cfg_clk delay cells on the multiplexer's functional input, delay cells at
+the end of the gate flops' line, a Vt swap at setup misses and clock splits
+in the second pass. Sign-off's setup rose from -135.6 to -37.4 ps (one
+endpoint, scan_in[13] through 20 hold buffers that engine-13's repair had
+sized for a later gate flop) and FF hold from -31.1 to -14.7 ps (23
+endpoints, repaired on the second pass's own estimates). Port register
+skew was 76.2 ps at the stream output's skid registers, four reduction
+clock pins were at 76.3 ps at TT, and 44 pins missed the slew limit behind
+the second pass's long-wire buffers (to 0.542 ns). It is not adopted: the
+ECO has since gained a third pass on the second's extraction, reads the
+flow SDC on its extraction so that its port budgets count from sign-off's
+mean and times the scan inputs' setup as sign-off does, swaps hold buffers
+on setup misses to SLVT, and holds port registers within 45 ps of the mean.
 
 The first full pass took both levels through clock tree, routing and GDS and
 ran every sign-off check at each level (tile-10, engine-09). The second pass
@@ -175,12 +187,10 @@ Open, each with its figure above or in signoff/pending:
 
 - the engine's slack (AXI4-Lite outputs and m_axis_tready at SS, hold at FF),
   clocks (port register skew, clock slew at TT) and electrical (slews behind
-  long wires) classes. The post-route ECO (ENGINE_ECO=1) now routes its
-  new nets without detours (engine-15), but its cfg_clk delay and the gate
-  flops' clock line need the changes made after engine-15, which have not
-  been run, before it can be adopted. The stream output's m_axis_tvalid register
-  sits 340 um from the m_axis pins between two half-period budgets, and
-  moving it needs its other nets buffered (a trial move left -1377 ps);
+  long wires) classes. The post-route ECO (ENGINE_ECO=1) took them to
+  -37.4 ps of setup, -14.7 ps of hold, 76.2 ps of port register skew and
+  44 slew pins on engine-16; its later form, with a third pass, has not
+  yet been signed off;
 - insertion delay (817.6 ps against 595 ps) and skew across the hierarchy
   (171.5 ps against 100 ps), flat timing and the stagger spacing between the
   top and tile 0 (98.1 ps against 250 ps) and between tiles 2 and 3
@@ -295,7 +305,7 @@ levels and the floorplan and scan target check.
 | make place-tile, place-tile-detailed, cts-tile, route-tile, tile | Tile flow stages |
 | make abstract-tile | Tile LEF and Liberty, one corner per session |
 | make tile-latency | The routed tile's mean early clock arrival at SS, which the engine's ENGINE_TILE_LATENCY_PS follows |
-| make place-engine, place-engine-detailed, cts-engine, route-engine, engine | Engine flow stages; ENGINE_ECO=1 adds the post-route ECO (two passes, each rerouted) to route-engine, in a form not yet run (engine-15 ran an earlier one) |
+| make place-engine, place-engine-detailed, cts-engine, route-engine, engine | Engine flow stages; ENGINE_ECO=1 adds the post-route ECO (three passes, each rerouted) to route-engine |
 | make signoff-tile, signoff-engine | Whole sign-off runs |
 | make signoff-tile-shift, signoff-engine-shift | Power and IR drop under the shift workload |
 | make coverage-tile, coverage-engine | signoff's coverage check |
