@@ -795,6 +795,11 @@ foreach path_end [violating_ends slow max] {
       lappend names [$inst getName]
     }
   }
+  # Sign-off holds scan_en by case analysis, so scan enable pins are left
+  set end_iterm [sta::sta_to_db_pin [$path_end pin]]
+  if { $end_iterm ne "NULL" && $end_iterm ne "" && [[$end_iterm getMTerm] getName] eq "SE" } {
+    continue
+  }
   if { [llength $names] > 0 } {
     lappend hold_chains [list [$path_end pin] $names]
   }
@@ -1259,13 +1264,17 @@ lappend route_args -output_drc $drc_report -verbose 1
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that the ECO did not touch. That net's wires are destroyed as well and the
-# route is run once more.
-utl::teeStringBegin
-set failed [catch { log_cmd detailed_route {*}$route_args } message]
-set route_log [utl::teeStringEnd]
-if { $failed } {
+# route is run again, up to three more times: engine-17's first pass met it
+# on two scan enable pins of the stream input, one after the other.
+for { set attempt 0 } { 1 } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch { log_cmd detailed_route {*}$route_args } message]
+  set route_log [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if { ![string match *DRT-1231* $message] || [llength $pins] == 0 } {
+  if { ![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt >= 3 } {
     error $message
   }
   set nets {}
@@ -1277,7 +1286,6 @@ if { $failed } {
   }
   puts "eco: DRT-1231, rerouting [llength $nets] more nets in their guides"
   destroy_wires $nets
-  log_cmd detailed_route {*}$route_args
 }
 
 if { ![design_is_routed] } {
