@@ -85,6 +85,12 @@ ECO has since gained a third pass on the second's extraction, reads the
 flow SDC on its extraction so that its port budgets count from sign-off's
 mean and times the scan inputs' setup as sign-off does, swaps hold buffers
 on setup misses to SLVT, and holds port registers within 45 ps of the mean.
+engine-17 (runs/engine-17.rst) is the first run of that form. Its first
+pass read engine-13's setup as sign-off does (-135.6 ps), but its detailed
+route stopped on pins of the stream input's scan enable net without an
+access point (DRT-1231), and the run did not reach sign-off in this
+session. The layout of record stays engine-13, which the default flow
+(ENGINE_ECO=0) builds.
 
 The first full pass took both levels through clock tree, routing and GDS and
 ran every sign-off check at each level (tile-10, engine-09). The second pass
@@ -190,11 +196,20 @@ Open, each with its figure above or in signoff/pending:
   long wires) classes. The post-route ECO (ENGINE_ECO=1) took them to
   -37.4 ps of setup, -14.7 ps of hold, 76.2 ps of port register skew and
   44 slew pins on engine-16; its later form, with a third pass, has not
-  yet been signed off;
+  yet been signed off, as engine-17's route stopped on DRT-1231;
 - insertion delay (817.6 ps against 595 ps) and skew across the hierarchy
   (171.5 ps against 100 ps), flat timing and the stagger spacing between the
   top and tile 0 (98.1 ps against 250 ps) and between tiles 2 and 3
-  (237.8 ps), which need a shallower top tree with less spread;
+  (237.8 ps), which need a shallower top tree with less spread. On
+  engine-16 the core_clk path from the southwest pin to the tree's root
+  took 203 ps at SS for about 350 um (a timing report on its final
+  database with the flow's extraction), close to what repeaters give on M4
+  to M7, so the insertion delay is set by the top register tree's depth
+  below the root multiplexer and by the five balancing buffers (about
+  105 ps) that the tree builder put on each tile's branch. A longer stagger line between
+  the top and tile 0 would cost the last hop from tile 3 to the scan_out
+  retiming flops, whose shift setup at SS was 171.4 ps (flat timing,
+  engine-16);
 - the cell count, about 1.6 times the plan's 120,000: the tile's 38 FP32
   adders and the hold buffers at both levels make most of it
   (runs/lanes.rst).
