@@ -1275,6 +1275,8 @@ for { set attempt 0 } { 1 } { incr attempt } {
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
   if { ![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt >= 3 } {
+    # The stopped database is kept for a look at the pins' surroundings
+    write_db $::env(RESULTS_DIR)/5_4_eco_stopped.odb
     error $message
   }
   set nets {}
