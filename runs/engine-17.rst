@@ -7,7 +7,7 @@ engine-13's routed database at 8 threads. It is the first run of the
 changes made after engine-16 (runs/engine-16.rst): the flow SDC read on the
 ECO's extraction with setup at the scan inputs timed, the Vt swap of hold
 buffers on setup misses, the port register bounds and a third pass. It did
-not reach sign-off in this session.
+not get past its first pass's detailed route and was not signed off.
 
 First attempt (commit e87c14a)
 ------------------------------
@@ -49,13 +49,21 @@ port registers (sign-off counts 809), put 48 useful-skew delay cells and 4
 delay cells at early port registers, swapped 13 of the 20 hold buffers on
 scan_in[13]'s path to SLVT (setup +11.2 ps at SS, hold +116.3 ps at FF),
 swapped 24 other cells, and added 259 slew buffers, 904 hold buffers and
-1,280 cells in all. Its detailed route met DRT-1231 on the same SE pin as
-before and was retried.
+1,280 cells in all. Its detailed route met DRT-1231 on the same two SE
+pins as before, one after the other (u_stream_in.g_entry[0].stored[153]
+and g_entry[1].stored[57]). The third route got past them, but from its
+tenth iteration on it stayed at 1,664 violations (20:15), where engine-16's
+first-pass route had ended with none. The run was stopped there with the
+session, so it has no database after the first pass and no sign-off.
 
 What is left
 ------------
 
-The state at the end of the session is given in the README. The cause of
-the repeated DRT-1231 on the stream input's SE pins was not found: engine-16,
-whose first pass differed by the port register cells, the hold buffer
-swaps and 3 useful-skew cells, routed without it.
+The cause of the repeated DRT-1231 on the stream input's SE pins and of
+the stalled route was not found. engine-16's first pass routed without
+either; engine-17's differs by the port register cells, the hold buffer
+swaps, the Vt swaps on paths that the timed scan inputs add, 3 fewer
+useful-skew cells and 67 more hold buffers. The SE pin shapes of the LVT
+and SLVT scan flops are the same in the kit's LEFs, so a swap alone does not
+change them. A route that stops for good now writes 5_4_eco_stopped.odb for
+a look at those pins in place.

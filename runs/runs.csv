@@ -28,3 +28,4 @@ engine-13,2026-12-23,702b346,engine,GDS and whole sign-off (OPEN: 26 passed; sla
 engine-14,2026-12-24,98aba03,engine,GDS and whole sign-off (OPEN: 26 passed; slack clocks electrical pending; not adopted),39061,79.87,-597.9,,0.1,0,0,121761
 engine-15,2026-12-24,aaaf9d9 (earlier form of its ECO),engine,GDS and whole sign-off (FAIL: record; 26 passed; slack clocks electrical open; not adopted),,,-107.8,,-62.1,0,0,
 engine-16,2026-12-24,b887c8a,engine,GDS and whole sign-off (FAIL: record; 26 passed; slack clocks electrical open; not adopted),39248,79.92,-37.4,,-14.7,0,0,121761
+engine-17,2026-12-24,982baf1,engine,first ECO pass's detailed route (stalled at 1664 violations; not completed),,,,,,,1664,

@@ -23,12 +23,15 @@ spine.
 The design is not signed off as a whole. The tile is: its whole run
 (tile-13, a rebuild of tile-12 on a new machine, commit 61803e5, with equal
 figures) is SIGNOFF PASS with 27 checks passed. The engine is not yet: its
-last whole run (engine-13, commit 702b346) is SIGNOFF OPEN with 26 checks
-passed, DRC, LVS, routing and IR drop clean, and only slack, clocks and
-electrical open, each in signoff/pending with its figure. The project's own
-clock report, stagger spacing and flat timing checks still fail on it. Each
-whole run's figures are in runs/signoff.csv, and the figures below come from
-the runs named in the table.
+layout of record (engine-13, commit 702b346), which the default flow builds,
+is SIGNOFF OPEN with 26 checks passed, DRC, LVS, routing and IR drop clean,
+and only slack, clocks and electrical open, each in signoff/pending with its
+figure. The project's own clock report, stagger spacing and flat timing
+checks still fail on it. runs/signoff.csv holds engine-13's and tile-13's
+recorded figures, and the figures below come from the runs named in the
+table. The latest whole engine run, engine-16 (commit b887c8a, with the
+post-route ECO), narrowed every open class but is not adopted; engine-17
+did not finish (both below).
 
 engine-13 balanced the top's clock groups at the slow corner (the flow had
 read fast-corner arrivals) with the tile's measured latency, which cut the
@@ -87,9 +90,9 @@ mean and times the scan inputs' setup as sign-off does, swaps hold buffers
 on setup misses to SLVT, and holds port registers within 45 ps of the mean.
 engine-17 (runs/engine-17.rst) is the first run of that form. Its first
 pass read engine-13's setup as sign-off does (-135.6 ps), but its detailed
-route stopped on pins of the stream input's scan enable net without an
-access point (DRT-1231), and the run did not reach sign-off in this
-session. The layout of record stays engine-13, which the default flow
+route stopped twice on scan enable pins of the stream input without an
+access point (DRT-1231), and the third route stalled at 1,664 violations,
+so the run was stopped without a sign-off. The layout of record stays engine-13, which the default flow
 (ENGINE_ECO=0) builds.
 
 The first full pass took both levels through clock tree, routing and GDS and
@@ -196,7 +199,8 @@ Open, each with its figure above or in signoff/pending:
   long wires) classes. The post-route ECO (ENGINE_ECO=1) took them to
   -37.4 ps of setup, -14.7 ps of hold, 76.2 ps of port register skew and
   44 slew pins on engine-16; its later form, with a third pass, has not
-  yet been signed off, as engine-17's route stopped on DRT-1231;
+  yet been signed off, as engine-17's first-pass route stopped on
+  DRT-1231 and then stalled at 1,664 violations;
 - insertion delay (817.6 ps against 595 ps) and skew across the hierarchy
   (171.5 ps against 100 ps), flat timing and the stagger spacing between the
   top and tile 0 (98.1 ps against 250 ps) and between tiles 2 and 3
