@@ -1263,9 +1263,12 @@ set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 lappend route_args -output_drc $drc_report -verbose 1
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
-# that the ECO did not touch. That net's wires are destroyed as well and the
-# route is run again, up to three more times: engine-17's first pass met it
-# on two scan enable pins of the stream input, one after the other.
+# that the ECO did not touch. On engine-17's first pass it did so on a scan
+# enable pin of the stream input; with that net's wires destroyed it stopped
+# on another such pin, and a third route, which began from the wires that the
+# stopped ones had left, stalled at 1,664 violations. On DRT-1231 every
+# signal wire is therefore destroyed and the whole layout routed again from
+# its guides, once. A second stop keeps the database for a look at the pins.
 for { set attempt 0 } { 1 } { incr attempt } {
   utl::teeStringBegin
   set failed [catch { log_cmd detailed_route {*}$route_args } message]
@@ -1274,20 +1277,19 @@ for { set attempt 0 } { 1 } { incr attempt } {
     break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if { ![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt >= 3 } {
-    # The stopped database is kept for a look at the pins' surroundings
+  if { ![string match *DRT-1231* $message] || $attempt >= 1 } {
     write_db $::env(RESULTS_DIR)/5_4_eco_stopped.odb
     error $message
   }
-  set nets {}
-  foreach { line pin_name } $pins {
-    set iterm [$block findITerm $pin_name]
-    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
-      lappend nets [$iterm getNet]
+  set signal_nets {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      lappend signal_nets $net
     }
   }
-  puts "eco: DRT-1231, rerouting [llength $nets] more nets in their guides"
-  destroy_wires $nets
+  puts "eco: DRT-1231 at [lmap { line pin_name } $pins { set pin_name }],\
+    destroying the wires of all [llength $signal_nets] signal nets and routing them from their guides"
+  destroy_wires $signal_nets
 }
 
 if { ![design_is_routed] } {
