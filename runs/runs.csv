@@ -29,3 +29,4 @@ engine-14,2026-12-24,98aba03,engine,GDS and whole sign-off (OPEN: 26 passed; sla
 engine-15,2026-12-24,aaaf9d9 (earlier form of its ECO),engine,GDS and whole sign-off (FAIL: record; 26 passed; slack clocks electrical open; not adopted),,,-107.8,,-62.1,0,0,
 engine-16,2026-12-24,b887c8a,engine,GDS and whole sign-off (FAIL: record; 26 passed; slack clocks electrical open; not adopted),39248,79.92,-37.4,,-14.7,0,0,121761
 engine-17,2026-12-24,982baf1,engine,first ECO pass's detailed route (stalled at 1664 violations; not completed),,,,,,,1664,
+engine-18,2026-12-24,12926ed,engine,first ECO pass's whole reroute after DRT-1231 (stalled at 902 violations; not completed),,,,,,,902,

@@ -180,9 +180,11 @@ proc cell_signature { inst } {
   list $master [$inst getLocation] [$inst getOrient] $nets
 }
 
-set original_cells [dict create]
+set original_cells   [dict create]
+set original_masters [dict create]
 foreach inst [$block getInsts] {
-  dict set original_cells [$inst getName] [cell_signature $inst]
+  dict set original_cells   [$inst getName] [cell_signature $inst]
+  dict set original_masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # The incremental global route rewrites the guides of every net, and it put
@@ -1104,7 +1106,90 @@ proc destroy_wires { nets } {
     }
   }
 }
+# Wires that the router may meet off their pins' access points. The router
+# computes every cell's access points afresh, and an untouched net whose old
+# wire reaches a pin away from them stops it with DRT-1231 once a later
+# iteration's worker takes the wire but not the point (engine-17 and
+# engine-18, at scan enable pins of the stream input among the hold buffers
+# by the west edge). A cell swapped to another Vt flavour has its nets
+# rerouted, and with ECO_NEIGHBOUR_WIRES = 1 so has every existing cell whose
+# outline touches a new cell's, in its row or the rows above and below.
+# Clock nets keep their wires.
+proc add_cell_nets { inst nets_name } {
+  upvar 1 $nets_name nets
+  set added 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+         || [dict exists $nets [$net getName]] } {
+      continue
+    }
+    dict set nets [$net getName] $net
+    incr added
+  }
+  return $added
+}
+set extra_nets [dict create]
+set swapped_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $original_masters $name] && [dict get $original_masters $name] ne [[$inst getMaster] getName] } {
+    add_cell_nets $inst extra_nets
+    incr swapped_cells
+  }
+}
+set neighbour_cells 0
+if { [env_var_equals ECO_NEIGHBOUR_WIRES 1] } {
+  set bin   5000
+  set bloat 100
+  set bins  [dict create]
+  set new_insts {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $original_cells [$inst getName]] } {
+      lappend new_insts $inst
+      continue
+    }
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend bins "[expr { [$box xMin] / $bin }],[expr { [$box yMin] / $bin }]" $inst
+  }
+  set neighbours [dict create]
+  foreach inst $new_insts {
+    set box [$inst getBBox]
+    set x0 [expr { [$box xMin] - $bloat }]; set x1 [expr { [$box xMax] + $bloat }]
+    set y0 [expr { [$box yMin] - $bloat }]; set y1 [expr { [$box yMax] + $bloat }]
+    for { set bx [expr { $x0 / $bin - 1 }] } { $bx <= $x1 / $bin } { incr bx } {
+      for { set by [expr { $y0 / $bin - 1 }] } { $by <= $y1 / $bin } { incr by } {
+        if { ![dict exists $bins "$bx,$by"] } {
+          continue
+        }
+        foreach other [dict get $bins "$bx,$by"] {
+          set other_box [$other getBBox]
+          if { [$other_box xMin] <= $x1 && [$other_box xMax] >= $x0
+               && [$other_box yMin] <= $y1 && [$other_box yMax] >= $y0 } {
+            dict set neighbours [$other getName] $other
+          }
+        }
+      }
+    }
+  }
+  dict for { name other } $neighbours {
+    add_cell_nets $other extra_nets
+  }
+  set neighbour_cells [dict size $neighbours]
+}
+set extra_count 0
+dict for { net_name net } $extra_nets {
+  if { ![dict exists $changed_nets $net_name] } {
+    incr extra_count
+  }
+}
+puts "eco: $swapped_cells cells of another Vt and $neighbour_cells cells beside new ones,\
+  $extra_count more nets rerouted"
 destroy_wires [dict values $changed_nets]
+destroy_wires [dict values $extra_nets]
 
 log_cmd global_route -end_incremental
 
@@ -1262,13 +1347,12 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 lappend route_args -output_drc $drc_report -verbose 1
 
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the ECO did not touch. On engine-17's first pass it did so on a scan
-# enable pin of the stream input; with that net's wires destroyed it stopped
-# on another such pin, and a third route, which began from the wires that the
-# stopped ones had left, stalled at 1,664 violations. On DRT-1231 every
-# signal wire is therefore destroyed and the whole layout routed again from
-# its guides, once. A second stop keeps the database for a look at the pins.
+# DRT-1231 can still come. The nets of the pins that it names then lose
+# their wires too (the remedy in 'signoff help closing'), and the route runs again with
+# the next seed, up to three more times. engine-18 instead destroyed every
+# signal wire at the first stop: that whole route stalled at 902 violations,
+# 132 of them on the m_axis_tready buffer's net over u_tile2.
+set seed [expr { [info exists ::env(OR_SEED)] ? $::env(OR_SEED) : 0 }]
 for { set attempt 0 } { 1 } { incr attempt } {
   utl::teeStringBegin
   set failed [catch { log_cmd detailed_route {*}$route_args } message]
@@ -1277,19 +1361,26 @@ for { set attempt 0 } { 1 } { incr attempt } {
     break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if { ![string match *DRT-1231* $message] || $attempt >= 1 } {
+  if { ![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt >= 3 } {
     write_db $::env(RESULTS_DIR)/5_4_eco_stopped.odb
     error $message
   }
-  set signal_nets {}
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] } {
-      lappend signal_nets $net
+  set nets {}
+  foreach { line pin_name } $pins {
+    set iterm [$block findITerm $pin_name]
+    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+      lappend nets [$iterm getNet]
     }
   }
+  incr seed
+  set at [lsearch -exact $route_args -or_seed]
+  if { $at >= 0 } {
+    set route_args [lreplace $route_args $at [expr { $at + 1 }]]
+  }
+  lappend route_args -or_seed $seed
   puts "eco: DRT-1231 at [lmap { line pin_name } $pins { set pin_name }],\
-    destroying the wires of all [llength $signal_nets] signal nets and routing them from their guides"
-  destroy_wires $signal_nets
+    [llength $nets] nets rerouted, seed $seed"
+  destroy_wires $nets
 }
 
 if { ![design_is_routed] } {
