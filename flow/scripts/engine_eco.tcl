@@ -1180,18 +1180,40 @@ if { [env_var_equals ECO_NEIGHBOUR_WIRES 1] } {
   }
   set neighbour_cells [dict size $neighbours]
 }
+# Every stop so far was at a scan enable pin (engine-21, with the cells
+# beside new ones rerouted, stopped at one of the stream output's). With
+# ECO_SCAN_ENABLE_WIRES = 1 every net on a scan enable pin is rerouted too.
+set scan_enable_nets 0
+if { [env_var_equals ECO_SCAN_ENABLE_WIRES 1] } {
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if { $iterm eq "NULL" || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
+         && ![dict exists $extra_nets [$net getName]] } {
+      dict set extra_nets [$net getName] $net
+      incr scan_enable_nets
+    }
+  }
+}
 set extra_count 0
 dict for { net_name net } $extra_nets {
   if { ![dict exists $changed_nets $net_name] } {
     incr extra_count
   }
 }
-puts "eco: $swapped_cells cells of another Vt and $neighbour_cells cells beside new ones,\
-  $extra_count more nets rerouted"
+puts "eco: $swapped_cells cells of another Vt, $neighbour_cells cells beside new ones and\
+  $scan_enable_nets scan enable nets, $extra_count more nets rerouted"
 destroy_wires [dict values $changed_nets]
-destroy_wires [dict values $extra_nets]
 
 log_cmd global_route -end_incremental
+
+# The other nets lose their wires only now: destroyed ahead of the
+# incremental global route, engine-20's 4,677 of them kept that route going
+# for over an hour. They keep their original guides (below).
+destroy_wires [dict values $extra_nets]
 
 # Guides
 # Every net that existed before, and every net split off a long wire, takes

@@ -164,6 +164,13 @@ export SKIP_REPORT_METRICS    = 1
 # and none on the line: the gate flops came 94.5 ps before the mean.
 export ECO_CFG_DELAY          = 2
 export ECO_GATE_DELAY         = 3
+# Nets rerouted beside the ECO's own. The first pass's detailed route
+# stopped with DRT-1231 at a scan enable pin in its third iteration on
+# engine-17 to engine-21, whatever else was rerouted, and every restart then
+# stalled at 900 to 1,700 violations. With every scan enable net rerouted
+# (185 nets) engine-22's first pass met no DRT-1231 (runs/engine-19.rst).
+export ECO_SCAN_ENABLE_WIRES  = 1
+export ECO_NEIGHBOUR_WIRES    = 0
 
 # -----------------------------------------------------------------------------
 # Final

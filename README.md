@@ -31,7 +31,7 @@ checks still fail on it. runs/signoff.csv holds engine-13's and tile-13's
 recorded figures, and the figures below come from the runs named in the
 table. The latest whole engine run, engine-16 (commit b887c8a, with the
 post-route ECO), narrowed every open class but is not adopted; engine-17
-did not finish (both below).
+to engine-22, with the ECO's current form, did not reach sign-off (below).
 
 engine-13 balanced the top's clock groups at the slow corner (the flow had
 read fast-corner arrivals) with the tile's measured latency, which cut the
@@ -90,10 +90,20 @@ mean and times the scan inputs' setup as sign-off does, swaps hold buffers
 on setup misses to SLVT, and holds port registers within 45 ps of the mean.
 engine-17 (runs/engine-17.rst) is the first run of that form. Its first
 pass read engine-13's setup as sign-off does (-135.6 ps), but its detailed
-route stopped twice on scan enable pins of the stream input without an
-access point (DRT-1231), and the third route stalled at 1,664 violations,
-so the run was stopped without a sign-off. The layout of record stays engine-13, which the default flow
-(ENGINE_ECO=0) builds.
+route stopped at iteration 2 on a scan enable pin without an access point
+(DRT-1231), and each restart after that stalled: engine-17 at 1,664
+violations, engine-18 (every wire destroyed and routed again) at 902 and
+engine-21 at 1,191, the last two with the m_axis_tready buffer's net laid
+over u_tile2 first among them (runs/engine-18.rst, runs/engine-19.rst).
+engine-19 to engine-21 rerouted the nets of Vt-swapped cells and of cells
+beside new ones, and still stopped on DRT-1231 at scan enable pins.
+engine-22 also rerouted all 185 scan enable nets and its first pass routed
+clean (0 violations; the ECO's own extraction then read -12.2 ps setup at
+SS and -37.7 ps hold at FF, which the later passes repair). The flow config
+now sets this (ECO_SCAN_ENABLE_WIRES = 1). engine-22's second pass had not
+ended when the runs were stopped, so no layout of the ECO's current form has
+been signed off. The layout of record stays engine-13, which the default
+flow (ENGINE_ECO=0) builds.
 
 The first full pass took both levels through clock tree, routing and GDS and
 ran every sign-off check at each level (tile-10, engine-09). The second pass
@@ -199,8 +209,10 @@ Open, each with its figure above or in signoff/pending:
   long wires) classes. The post-route ECO (ENGINE_ECO=1) took them to
   -37.4 ps of setup, -14.7 ps of hold, 76.2 ps of port register skew and
   44 slew pins on engine-16; its later form, with a third pass, has not
-  yet been signed off, as engine-17's first-pass route stopped on
-  DRT-1231 and then stalled at 1,664 violations;
+  yet been signed off: engine-17 to engine-21's first-pass routes stopped
+  on DRT-1231 at scan enable pins and stalled on restart, and engine-22,
+  whose first pass routed clean with the scan enable nets rerouted, was
+  stopped in its second pass;
 - insertion delay (817.6 ps against 595 ps) and skew across the hierarchy
   (171.5 ps against 100 ps), flat timing and the stagger spacing between the
   top and tile 0 (98.1 ps against 250 ps) and between tiles 2 and 3
@@ -245,6 +257,13 @@ addresses say so.
   ENGINE_TILE_LATENCY_PS is set; the engine now uses
   flow/scripts/engine_post_cts.tcl. It was left in place because any change
   to that file reruns the tile from its clock tree.
+- The post-route ECO's detailed route stopped with DRT-1231 (a pin without
+  an access point) at scan enable pins of nets that it had not touched, on
+  five runs in a row (engine-17 to engine-21). Rerouting every scan enable
+  net avoided it on engine-22, but the cause was not found, and a restart
+  after a stop stalled on each run that made one, with the m_axis_tready
+  buffer's net laid over u_tile2 (runs/engine-19.rst). The ECO's
+  incremental global route also takes about 20 minutes a pass.
 - The post-route ECO repairs hold on the flow's functional SDC only. Shift
   and capture hold is seen first at sign-off; on engine-15 a cfg_clk delay
   that reached shift mode gave -49.5 ps there. On engine-14 two new nets
