@@ -9,7 +9,7 @@ and engine-18 (1,280 new cells, 2,240 nets to reroute); they differ in which
 other nets lose their wires before the detailed route, and in what is done
 on DRT-1231. None of them was signed off. engine-19 and engine-20 ran commit 2d787fc;
 engine-21 and engine-22 ran the change to flow/scripts/engine_eco.tcl that
-is committed with this record.
+commit 349fc7f holds.
 
 Runs
 ----

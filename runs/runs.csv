@@ -32,5 +32,5 @@ engine-17,2026-12-24,982baf1,engine,first ECO pass's detailed route (stalled at 
 engine-18,2026-12-24,12926ed,engine,first ECO pass's whole reroute after DRT-1231 (stalled at 902 violations; not completed),,,,,,,902,
 engine-19,2026-12-25,2d787fc,engine,first ECO pass (DRT-1231 twice at scan enable pins; stopped),,,,,,,,
 engine-20,2026-12-25,2d787fc,engine,first ECO pass (incremental global route over 100 minutes; stopped),,,,,,,,
-engine-21,2026-12-25,this commit,engine,first ECO pass (DRT-1231 then stalled at 1191 violations; stopped),,,,,,,1191,
-engine-22,2026-12-25,this commit,engine,first ECO pass clean (ECO extraction figures; 0 router violations; second pass not completed; no sign-off),,,-12.2,,-37.7,,0,
+engine-21,2026-12-25,349fc7f,engine,first ECO pass (DRT-1231 then stalled at 1191 violations; stopped),,,,,,,1191,
+engine-22,2026-12-25,349fc7f,engine,first ECO pass clean (ECO extraction figures; 0 router violations; second pass not completed; no sign-off),,,-12.2,,-37.7,,0,
