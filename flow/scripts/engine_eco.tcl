@@ -1180,9 +1180,11 @@ if { [env_var_equals ECO_NEIGHBOUR_WIRES 1] } {
   }
   set neighbour_cells [dict size $neighbours]
 }
-# Every stop so far was at a scan enable pin (engine-21, with the cells
-# beside new ones rerouted, stopped at one of the stream output's). With
-# ECO_SCAN_ENABLE_WIRES = 1 every net on a scan enable pin is rerouted too.
+# Each DRT-1231 of engine-17 to engine-21 was at a scan enable pin
+# (engine-21, with the cells beside new ones rerouted, stopped at one of the
+# stream output's). With ECO_SCAN_ENABLE_WIRES = 1 every net on a scan
+# enable pin, the clock gates' tied ones included, is rerouted too: 185 nets,
+# and engine-22's first route met no DRT-1231.
 set scan_enable_nets 0
 if { [env_var_equals ECO_SCAN_ENABLE_WIRES 1] } {
   foreach inst [$block getInsts] {
