@@ -72,5 +72,7 @@ first   FF      +86.0 ps    0     -37.7 ps   141   41
 Slews count pins over the ECO's 290 ps target. The pass took 3,315 s, of
 which 1,203 s were the incremental global route and 1,934 s the detailed
 route. The flow config now sets ECO_SCAN_ENABLE_WIRES = 1 and
-ECO_NEIGHBOUR_WIRES = 0. engine-22 went on to its second pass, which had
-not ended when the session's runs were stopped, so it has no sign-off.
+ECO_NEIGHBOUR_WIRES = 0. engine-22 went on to its second pass (790 new
+cells, 200 scan enable nets rerouted, incremental global route 45 s), whose
+detailed route had not ended when the runs were stopped, so it has no
+sign-off.

@@ -262,8 +262,9 @@ addresses say so.
   five runs in a row (engine-17 to engine-21). Rerouting every scan enable
   net avoided it on engine-22, but the cause was not found, and a restart
   after a stop stalled on each run that made one, with the m_axis_tready
-  buffer's net laid over u_tile2 (runs/engine-19.rst). The ECO's
-  incremental global route also takes about 20 minutes a pass.
+  buffer's net laid over u_tile2 (runs/engine-19.rst). The first pass's
+  incremental global route took about 20 minutes on each of these runs
+  (45 s in engine-22's second pass); why was not looked into.
 - The post-route ECO repairs hold on the flow's functional SDC only. Shift
   and capture hold is seen first at sign-off; on engine-15 a cfg_clk delay
   that reached shift mode gave -49.5 ps there. On engine-14 two new nets
