@@ -209,11 +209,13 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_STAMPS)/cts.
 # pass alike, its reroute (5_4_eco_pass3.odb) and extraction; a fourth pass of
 # hold alone, with no clock split and no long-wire buffer, its reroute
 # (5_4_eco_pass4.odb) and extraction; a fifth pass, the fourth with useful
-# skew at setup misses; a reroute again (5_route.odb). Each reroute stops on
-# an ECO net routed as a detour. Its settings are config.mk's Post-route ECO
-# section. It is on by default and builds engine-24's layout
-# (runs/engine-23.rst); with ENGINE_ECO=0 the router's layout is finished as
-# it is, as engine-13 was.
+# skew at setup misses, its reroute (5_4_eco_pass5.odb) and extraction; a
+# sixth pass, the fifth with slews repaired behind their nets (load groups,
+# repeaters on long wires, a buffer at a slow clock pin); a reroute again
+# (5_route.odb). Each reroute stops on an ECO net routed as a detour. Its
+# settings are config.mk's Post-route ECO section. It is on by default and
+# builds engine-25's layout (runs/engine-25.rst); with ENGINE_ECO=0 the
+# router's layout is finished as it is, as engine-13 was.
 ENGINE_ECO ?= 1
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_STAMPS)/route.sum
@@ -242,6 +244,11 @@ ifeq ($(ENGINE_ECO),1)
 	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract5 ECO_STEP=extract \
 	  ECO_PASS=5
 	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_pass5 ECO_PASS=5
+	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco_reroute.tcl RUN_LOG_NAME_STEM=5_5_eco_reroute5 \
+	  ECO_REROUTE_OUT=5_4_eco_pass5.odb
+	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract6 ECO_STEP=extract \
+	  ECO_PASS=6
+	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_pass6 ECO_PASS=6
 	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco_reroute.tcl RUN_LOG_NAME_STEM=5_5_eco_reroute
 endif
 

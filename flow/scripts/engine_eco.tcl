@@ -45,11 +45,14 @@
 # at setup misses again: after the fourth pass (engine-23) sign-off's only
 # slack miss was m_axis_tready into the stream output's remaining count
 # (-8.4 ps at SS, two endpoints).
+#
+# A sixth pass (ECO_PASS=6) is the fifth with the slews that engine-24's
+# sign-off found behind their nets repaired (see Slews at loads).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_pass [expr { [info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1 }]
-if { $eco_pass ni {1 2 3 4 5} } {
-  error "eco: ECO_PASS must be 1 to 5"
+if { $eco_pass ni {1 2 3 4 5 6} } {
+  error "eco: ECO_PASS must be 1 to 6"
 }
 set previous_pass [expr { $eco_pass - 1 }]
 # A later pass starts from the pass before's database after its reroute
@@ -261,10 +264,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc inside_macro { x y } {
+proc inside_macro { x y { margin 2000 } } {
   foreach box $::macro_boxes {
     lassign $box x_min y_min x_max y_max
-    if { $x >= $x_min - 2000 && $x <= $x_max + 2000 && $y >= $y_min - 2000 && $y <= $y_max + 2000 } {
+    if { $x >= $x_min - $margin && $x <= $x_max + $margin && $y >= $y_min - $margin && $y <= $y_max + $margin } {
       return 1
     }
   }
@@ -684,7 +687,7 @@ set skew_margin 15
 set skew_groups [dict create]
 # A search frees the path ends of the one before, so the misses are read first
 set misses [dict create]
-foreach path_end [expr { $eco_pass in {1 5} ? [violating_ends slow max] : {} }] {
+foreach path_end [expr { $eco_pass in {1 5 6} ? [violating_ends slow max] : {} }] {
   set iterm [sta::sta_to_db_pin [$path_end pin]]
   if { $iterm ne "NULL" && $iterm ne "" } {
     set inst [$iterm getInst]
@@ -890,6 +893,279 @@ for { set round 0 } { $round < 2 } { incr round } {
   puts "eco: Vt round $round, [dict size $swaps] cells on setup misses"
 }
 puts "eco: $vt_swaps cells swapped to SLVT"
+
+# -----------------------------------------------------------------------------
+# Slews at loads (sixth pass)
+# -----------------------------------------------------------------------------
+# engine-24's sign-off left 48 slew pins at SS (0.32 ns) and two clock pins
+# over 60 ps at TT, each found behind its net rather than at its driver:
+# - a BUFx5 (place5843) driving a scan enable net of 51 loads, 37 of them
+#   the earlier passes' slew buffers, at 288 ps on its own output and up to
+#   362 ps at its loads;
+# - two-pin nets of 170 to 250 um between the earlier passes' buffers along
+#   the spine, routed on M2 or M4 (up to 0.513 ns from a BUFx12f whose own
+#   output is at 11 ps);
+# - a reduction clock net of 104 um, mostly on M2 and M3, whose far register
+#   pins came at 82 ps at SS.
+# The sixth pass (ECO_PASS=6) therefore cuts such a net's loads into groups
+# under new buffers where its driver is over LOAD_SPLIT_SLEW and its loads
+# LOAD_SPLIT_MIN or more; puts repeaters on the routed wire up to a load over
+# REPEATER_SLEW, so that no segment is over REPEATER_SEGMENT; and gives a
+# register's clock pin over CLOCK_PIN_SLEW at SS a small buffer of its own
+# beside it (sign-off's TT figures on engine-24 were within 3% of the flow's
+# SS ones at those pins). It adds no other clock buffer. The earlier passes'
+# long-wire buffers went on the guides of the net they split, halfway
+# between its driver and the load, which on a net along the whole spine left
+# 170 um to the next.
+set load_split_min     8
+set load_split_group   12
+set load_split_slew    150
+set repeater_segment   80000
+set repeater_far       40000
+set repeater_slew      310
+set clock_pin_slew     62
+set clock_pin_radius   10000
+set clock_pin_buffer   BUFx4f_ASAP7_75t_SL
+set load_buffer        BUFx12f_ASAP7_75t_L
+set load_groups        0
+set repeaters          0
+set clock_pin_buffers  0
+
+# Points every WIRE_STEP along a net's routed wire, on the centre line of
+# each of its wire shapes (vias left out)
+set wire_step 2000
+proc wire_points { net } {
+  set points {}
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return {}
+  }
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $shape] } {
+      set box [$shape cget -shape]
+      if { [$box isVia] } {
+        continue
+      }
+      set x0 [$box xMin]; set x1 [$box xMax]; set y0 [$box yMin]; set y1 [$box yMax]
+      if { $x1 - $x0 >= $y1 - $y0 } {
+        set y [expr { ($y0 + $y1) / 2 }]
+        for { set x $x0 } { $x <= $x1 } { incr x $::wire_step } {
+          lappend points [list $x $y]
+        }
+      } else {
+        set x [expr { ($x0 + $x1) / 2 }]
+        for { set y $y0 } { $y <= $y1 } { incr y $::wire_step } {
+          lappend points [list $x $y]
+        }
+      }
+    }
+  }
+  return $points
+}
+
+# The wire's points on the way from one pin to another: those whose distance
+# to both, added, is within 10% of the least such sum, which leaves out the
+# net's other branches. Each point carries its share of the way from the
+# first pin. Points inside a macro are left out: the spine's wires run
+# within a micron of the tiles' edges.
+proc wire_way { net from_x from_y to_x to_y } {
+  set candidates {}
+  set least 1e18
+  foreach point [wire_points $net] {
+    lassign $point x y
+    set a [expr { abs($x - $from_x) + abs($y - $from_y) }]
+    set b [expr { abs($x - $to_x) + abs($y - $to_y) }]
+    lappend candidates [list $x $y $a $b]
+    set least [expr { min($least, $a + $b) }]
+  }
+  set way {}
+  foreach candidate $candidates {
+    lassign $candidate x y a b
+    if { $a + $b <= 1.1 * $least && $a + $b > 0 && ![inside_macro $x $y 0] } {
+      lappend way [list $x $y [expr { double($a) / ($a + $b) }]]
+    }
+  }
+  return [list $least $way]
+}
+
+if { $eco_pass >= 6 } {
+  # Every miss is read before the first edit
+  set slew_names [lmap pin [slew_pins] { get_full_name $pin }]
+  set split_nets [dict create]
+  set wire_pins  {}
+  foreach name $slew_names {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
+    # A tile's input has no slew limit in its timing view, and sign-off
+    # lists none; the flow's limit here reaches it
+    if { [$iterm isOutputSignal] || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"
+         || [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set loads [expr { [llength [$net getITerms]] - 1 }]
+    set driver_slew [pin_slew $driver]
+    if { $loads >= $load_split_min && $driver_slew > $load_split_slew } {
+      dict set split_nets [$net getName] $net
+    } elseif { [pin_slew $iterm] > $repeater_slew } {
+      lappend wire_pins $name
+    }
+  }
+  set clock_pins [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getFirstOutput] eq "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm isOutputSignal] || [$master isBlock] || [string match BUF* [$master getName]]
+           || [string match INV* [$master getName]] } {
+        continue
+      }
+      if { [pin_slew $iterm] > $clock_pin_slew } {
+        dict lappend clock_pins [$net getName] $iterm
+      }
+    }
+  }
+  puts "eco: loads behind their nets: [dict size $split_nets] nets to cut, [llength $wire_pins] pins behind\
+    long wires, [dict size $clock_pins] clock nets with pins over $clock_pin_slew ps"
+
+  # Loads cut into groups along the longer side of their box
+  dict for { net_name net } $split_nets {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+      }
+    }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+    set sorted [lsort -integer -index $axis $sinks]
+    set groups [expr { int(ceil([llength $sorted] / double($load_split_group))) }]
+    set size [expr { int(ceil([llength $sorted] / double($groups))) }]
+    for { set g 0 } { $g < $groups } { incr g } {
+      set group [lrange $sorted [expr { $g * $size }] [expr { ($g + 1) * $size - 1 }]]
+      if { [llength $group] == 0 } {
+        continue
+      }
+      set cx [expr { round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group])) }]
+      set cy [expr { round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group])) }]
+      set name eco_load_$load_groups
+      set pins [lmap sink $group { get_pins [lindex $sink 0] }]
+      insert_buffer -buffer_cell $load_buffer -load_pins $pins \
+        -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] -buffer_name $name -net_name ${name}_net
+      set new_net [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getName]
+      dict set split_parents $new_net $net_name
+      incr load_groups
+    }
+    puts "eco: $net_name's [llength $sinks] loads cut into $groups groups"
+  }
+  # Repeaters along a long wire, from the load back towards the driver, each
+  # segment at most REPEATER_SEGMENT of the way, at the wire's point nearest
+  # to its share of the way and clear of the macros
+  foreach name $wire_pins {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
+    set net_name [$net getName]
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found load_x load_y
+    if { abs($driver_x - $load_x) + abs($driver_y - $load_y) < $repeater_far } {
+      puts "eco: $name left, its driver lies near"
+      continue
+    }
+    lassign [wire_way $net $driver_x $driver_y $load_x $load_y] length way
+    if { [llength $way] == 0 } {
+      puts "eco: $name left, no point of its wire clear of the macros"
+      continue
+    }
+    set count [expr { max(1, int(ceil($length / double($repeater_segment))) - 1) }]
+    set load_pin [get_pins $name]
+    set placed 0
+    for { set k $count } { $k >= 1 } { incr k -1 } {
+      set share [expr { double($k) / ($count + 1) }]
+      set best {}; set best_error 1e18
+      foreach point $way {
+        set error [expr { abs([lindex $point 2] - $share) }]
+        if { $error < $best_error } {
+          set best_error $error; set best $point
+        }
+      }
+      if { $best_error > 0.1 } {
+        puts [format "eco: no repeater at %.2f of %s's way" $share $net_name]
+        continue
+      }
+      lassign $best x y
+      set buffer_name eco_repeater_$repeaters
+      insert_buffer -buffer_cell $load_buffer -load_pins $load_pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+      set new_net [[sta::sta_to_db_pin $load_pin] getNet]
+      dict set split_parents [$new_net getName] $net_name
+      # The next repeater goes in front of this one's input
+      set new_inst [[$new_net getFirstOutput] getInst]
+      set load_pin [get_pins "[$new_inst getName]/A"]
+      incr repeaters
+      incr placed
+    }
+    puts [format "eco: %s %.1f um from its driver on %s, %d repeaters" $name [expr { $length / 1000.0 }] \
+            $net_name $placed]
+  }
+
+  # A small buffer beside each clock pin over the limit, for it and the
+  # net's other sinks within CLOCK_PIN_RADIUS of it
+  dict for { net_name iterms } $clock_pins {
+    set net [$block findNet $net_name]
+    set taken [dict create]
+    foreach iterm $iterms {
+      if { [dict exists $taken $iterm] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found px py
+      set pin_ps [pin_slew $iterm]
+      set group {}
+      foreach other [$net getITerms] {
+        if { [$other isOutputSignal] || [dict exists $taken $other] } {
+          continue
+        }
+        set master [[$other getInst] getMaster]
+        if { [$master isBlock] || [string match BUF* [$master getName]] || [string match INV* [$master getName]] } {
+          continue
+        }
+        lassign [$other getAvgXY] found x y
+        if { abs($x - $px) + abs($y - $py) <= $clock_pin_radius } {
+          lappend group $other
+          dict set taken $other 1
+        }
+      }
+      set cx [expr { round([tcl::mathop::+ {*}[lmap o $group { lindex [$o getAvgXY] 1 }]] / double([llength $group])) }]
+      set cy [expr { round([tcl::mathop::+ {*}[lmap o $group { lindex [$o getAvgXY] 2 }]] / double([llength $group])) }]
+      set pins [lmap o $group { get_pins "[[$o getInst] getName]/[[$o getMTerm] getName]" }]
+      set name eco_clock_pin_$clock_pin_buffers
+      insert_buffer -buffer_cell $clock_pin_buffer -load_pins $pins \
+        -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] -buffer_name $name -net_name ${name}_net
+      set new_net [[lindex $group 0] getNet]
+      $new_net setSigType CLOCK
+      dict set split_parents [$new_net getName] $net_name
+      dict set clock_split [$new_net getName] 1
+      dict set clock_split $net_name 1
+      puts [format "eco: clock pins %s at up to %.1f ps get %s" [lmap o $group { [$o getInst] getName }] \
+              $pin_ps $name]
+      incr clock_pin_buffers
+    }
+  }
+  puts "eco: $load_groups load groups, $repeaters repeaters, $clock_pin_buffers clock pin buffers"
+}
 
 # Clock nets take no buffers
 set held_nets {}
