@@ -15,7 +15,8 @@ The RTL is frozen at commit 91f1037. The tile was routed and streamed in run
 tile-10, and its whole sign-off run passed 24 checks and failed three classes
 (runs/tile-10.rst and section 8). The engine was placed, given its clock tree
 with the groups balanced, routed and streamed in run engine-09. For the
-engine's sign-off figures, see the README's status table, run engine-24.
+engine's sign-off figures (engine-25, SIGNOFF PASS), see the README's
+status table, run engine-25.
 
 Deliverables
 ============
@@ -193,7 +194,7 @@ centre, and each bump feeds its own net's strap at four points across its
 the workload's own power (the limits files). Under the functional workload the
 tile's sign-off run gave 0.407% on VDD and 0.410% on VSS at a bank register
 file, and under the shift workload 0.117% at 25.0 mW (tile-10). For the
-engine's drop, see the README's status table, run engine-24.
+engine's drop, see the README's status table, run engine-25.
 
 Clocks
 ======
@@ -252,7 +253,7 @@ estimates. A step of ten cells gave 316 to 337 ps at FF in the placed engine
 of run engine-08 and 225 ps between tiles 2 and 3, short of the 250 ps that
 adjacent groups need at their nearest registers, so the step was lengthened.
 make stagger-spacing measures that spacing at FF on the final layout. For its
-result, see the README's status table, run engine-24.
+result, see the README's status table, run engine-25.
 
 The flow keeps the line and places it. Through run engine-06 the buffer
 removal of timing-driven global placement took out all its cells, so
@@ -310,11 +311,12 @@ and 0.16 fF/um came within 19 ps of that extraction on the mean late
 arrival (runs/clock-tree-study.rst). The post-route ECO of the layout of record
 then split some clock nets of the reduction and the stream output and put
 delay cells on the clocks of a few port registers and setup misses
-(runs/engine-22.rst, runs/engine-23.rst).
+(runs/engine-22.rst, runs/engine-23.rst), and its sixth pass put a small
+buffer at each of two reduction register clock pins (runs/engine-25.rst).
 
 The tile's sign-off run gave a clock latency of 202 ps and a skew of 55 ps
 (tile-10). For the engine's insertion delay and skew across the hierarchy,
-see the README's status table, run engine-24.
+see the README's status table, run engine-25.
 
 Resets and mode pins
 ====================

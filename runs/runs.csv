@@ -36,4 +36,5 @@ engine-21,2026-12-25,349fc7f,engine,first ECO pass (DRT-1231 then stalled at 119
 engine-22,2026-12-25,349fc7f,engine,three post-route ECO passes on engine-13; GDS and whole sign-off (OPEN: 26 passed; slack clocks electrical pending; layout of record),39768,,-8.6,,-15.2,0,0,121761
 engine-23,2026-12-25,9d86be8 + working tree,engine,fourth ECO pass first trial (long slew nets rerouted in M4-M7 corridors; router aborted on DRT-0255; not completed),,,,,,,,
 engine-23,2026-12-25,2153a9a,engine,fourth ECO pass on engine-22 (hold to 10 ps; no clock split); GDS and whole sign-off (OPEN: 26 passed; slack clocks electrical open; setup only),40551,,-8.4,,6.7,0,0,121761
-engine-24,2026-12-25,1a00917,engine,fifth ECO pass on engine-23 (useful skew at setup misses); GDS and whole sign-off (OPEN: 27 passed; clocks electrical pending; layout of record),40598,,2.9,,9.2,0,0,121761
+engine-24,2026-12-25,1a00917,engine,fifth ECO pass on engine-23 (useful skew at setup misses); GDS and whole sign-off (OPEN: 27 passed; clocks electrical pending),40598,,2.9,,9.2,0,0,121761
+engine-25,2026-12-25,f93cf36,engine,sixth ECO pass on engine-24 (load groups; repeaters on long wires; clock pin buffers); GDS and whole sign-off (PASS: 29 passed; layout of record),40639,,0.85,,5.8,0,0,121761

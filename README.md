@@ -20,18 +20,20 @@ spine.
 
 ## Status
 
-The design is not signed off as a whole. The tile is: its whole run
+Both levels are signed off by the signoff command. The tile's whole run
 (tile-13, a rebuild of tile-12 on a new machine, commit 61803e5, with equal
-figures) is SIGNOFF PASS with 27 checks passed. The engine is not yet: its
-layout of record, engine-24 (runs/engine-23.rst), is SIGNOFF OPEN with 27
-checks passed, slack among them (setup +2.9 ps at SS, hold +9.2 ps at FF,
-every mode), DRC, LVS, routing and IR drop clean, and only clocks and
-electrical open, each in signoff/pending with its figure. The default flow
-builds it: engine-13's routed layout (commit 702b346) with the post-route
-ECO's five passes (ENGINE_ECO=1). The project's own clock report, stagger
-spacing and flat timing checks still fail on it. runs/signoff.csv holds
-engine-24's and tile-13's recorded figures, and the figures below come from
-the runs named in the table.
+figures) is SIGNOFF PASS with 27 checks passed. The engine's layout of
+record, engine-25 (runs/engine-25.rst, flow commit f93cf36), is SIGNOFF PASS
+with 29 checks passed in all four modes at SS, TT and FF: setup +0.85 ps at
+SS, hold +5.8 ps at FF, clock slew 51.2 ps at TT, worst slew 0.304 ns, IR
+drop 1.82%, DRC, LVS and routing clean; signoff/pending is empty. The
+default flow builds it: engine-13's routed layout (commit 702b346) with the
+post-route ECO's six passes (ENGINE_ECO=1). The design is not finished
+against the specification as a whole: the project's own clock report,
+stagger spacing and flat timing checks still fail on engine-25, and the
+cell count is about 1.6 times the plan (What is closed and what is open).
+runs/signoff.csv holds engine-25's and tile-13's recorded figures, and the
+figures below come from the runs named in the table.
 
 The ECO's first three passes on engine-13 (engine-22, runs/engine-22.rst)
 took the setup miss at SS from -135.6 ps (AXI4-Lite outputs) to -8.6 ps at
@@ -41,13 +43,15 @@ register skew to a pass and the clock slew misses at TT from 65 pins to 2. A
 fourth pass, with no clock split and hold repaired to 10 ps (engine-23),
 cleared every hold miss, and a fifth, with useful skew at the two setup
 misses (engine-24), cleared those. The slew misses stayed (48 pins at SS on
-engine-24, 76 on engine-13, up to 0.513 ns): 41 of them are at the inputs of
-the ECO's own long-wire buffers, the worst behind a 173 um net that the
-router laid on M2 along the spine. The two clock slew misses are at
-reduction registers behind clock nets that each of the first three passes
-split again. Those splits also made the own clock report worse: the latest
-core_clk register moved from 817.6 ps (engine-13) to 863.3 ps (engine-24)
-and the skew across the hierarchy from 171.5 to 231.7 ps.
+engine-24, 76 on engine-13, up to 0.513 ns), and so did two clock slew pins
+at TT. A sixth pass (engine-25) repaired them behind their nets: one scan
+enable net's 51 loads under a slow BUFx5 cut into five groups, 30 repeaters
+on 15 long wires along the spine (up to 0.513 ns over 174 um of M2 from a
+BUFx12f at 11 ps), and a small buffer at each of the two slow clock pins.
+Sign-off then passed every class. The first three passes' clock splits
+made the own clock report worse: the latest core_clk register moved from
+817.6 ps (engine-13) to 863.3 ps (engine-24; 864.1 ps on engine-25) and the
+skew across the hierarchy from 171.5 to 231.7 ps.
 
 The road to engine-22 is in runs/: engine-13 balanced the top's clock
 groups at the slow corner (runs/engine-13.rst); engine-14 to engine-16 ran
@@ -108,7 +112,7 @@ The engine's outline follows from the tile's size, the 12 um channels and the
 | Testbench | every run passes | 12 of 12 runs pass | make bench, 5d84bca |
 | Coverage | 90% lines and branches | tile 100% and 100%, engine 100% and 99.84% | signoff coverage, CI at 5d84bca |
 | Mutants, tile | 26 of 30, and 14 of 20 in control | 28 of 30, 15 of 20 | tile-10 sign-off |
-| Mutants, engine | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | engine-24 sign-off |
+| Mutants, engine | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | engine-25 sign-off |
 | Tile sign-off, whole run | every check passes | SIGNOFF PASS, 27 checks | tile-11, tile-12, tile-13 |
 | Tile slack, four modes, SS and FF | not negative | setup +3.0 ps (SS), hold +10.4 ps (FF) | tile-11 sign-off |
 | Tile clocks | sign-off's clock checks | pass: latency 202.6 ps, skew 41.4 ps, clock slew 44.0 ps against 60 ps | tile-11 sign-off |
@@ -116,27 +120,30 @@ The engine's outline follows from the tile's size, the 12 um channels and the
 | Tile IR drop, shift workload | 0.4% | 0.066% at 25.0 mW | tile-11 sign-off, shift variant |
 | Tile DRC and LVS | pass | pass | tile-11 sign-off |
 | Tile cells | size check | 45,126 synthesized, 47,075 placed at the end | tile-11 |
-| Engine top cells | size check | 27,660 synthesized, 40,598 placed at the end (tree, 6,329 hold buffers after the tree and 1,312 after global routing on engine-13, then 3,102 from the post-route ECO's five passes) | engine-24 sign-off |
-| Cell count | about 120,000 for the engine | 191,232 at all levels as sign-off counts them | engine-24 sign-off |
+| Engine top cells | size check | 27,660 synthesized, 40,639 placed at the end (tree, 6,329 hold buffers after the tree and 1,312 after global routing on engine-13, then 3,143 from the post-route ECO's six passes) | engine-25 sign-off |
+| Cell count | about 120,000 for the engine | 191,232 at all levels as sign-off counts them | engine-25 sign-off |
 | SRAM macros | 47 | 47 | design |
 | SLVT share, tile | at most 28% per level | 5.93% | check-vt, tile-12 |
-| Scan chains | 16, lengths within 5% | 1,880 or 1,881 flops; segments 374 in each tile, 383 or 384 in the top | check-floorplan (engine-24) and stitch log (engine-13) |
-| Engine sign-off, whole run | every check passes | SIGNOFF OPEN, 27 checks pass; clocks and electrical open (signoff/pending) | engine-24 |
-| Engine setup slack at SS | not negative | +2.9 ps in func and mbist (m_axis_tready into the stream output's slot count), +164.4 ps in shift | engine-24 sign-off |
-| Engine hold slack | not negative | +9.2 ps at FF (func, mbist and capture; tile 0 into the reduction), +10.0 ps in shift (FF) | engine-24 sign-off |
-| Engine gate simulation | every run on both netlists | 24 of 24, BIST runs with planted faults included | engine-24 sign-off |
-| Engine DRC and LVS | pass | pass | engine-24 sign-off |
-| Engine router violations | none | 0 | engine-24 sign-off |
-| core_clk insertion delay | at most 595 ps | 863.3 ps (late, a stream output skid register behind the ECO's clock splits); 817.6 ps on engine-13 | clock-report, engine-24 |
-| Skew across the hierarchy | at most 100 ps | 231.7 ps (631.6 to 863.3 ps); 171.5 ps on engine-13 | clock-report, engine-24 |
-| Stagger spacing at FF | at least 250 ps | 84.9 ps between groups 0 and 1 (98.1 ps on engine-13) | stagger-spacing, engine-24 |
-| Flat timing | not negative | func, mbist and capture fail: SS setup -25.8 ps (the m_axis_tvalid output, func and mbist); hold -10.5 ps at SS (14 endpoints, scan_in into the register port's SI pins) and -20.8 ps at FF (535 endpoints, s_axis_tdata into the stream input). Shift passes at SS and FF. Its core_clk port budgets count from a tile register nearest the mean across the hierarchy, sign-off's from a top register | flat-timing, engine-24 |
-| Engine IR drop | 2.0% | 1.82% (functional), 0.78% (shift workload) | engine-24 sign-off, shift variant |
-| Engine power | reported | 381.7 mW functional, 115.8 mW shift | engine-24 sign-off, shift variant |
-| SLVT share, engine top | at most 28% | 6.26% | check-vt, engine-24 |
-| Chain shift on the final netlists | every bit of flush and random pattern | pass at FF and SS, 16 chains | make netsim, engine-24 |
-| Four-state reset run on the final netlists | no control output X or Z after reset | pass | make netsim, engine-24 |
-| Channels between tiles | at most 12 um | 11.98 and 11.66 um | check-floorplan, engine-24 |
+| Scan chains | 16, lengths within 5% | 1,880 or 1,881 flops; segments 374 in each tile, 383 or 384 in the top | check-floorplan (engine-25) and stitch log (engine-13) |
+| Engine sign-off, whole run | every check passes | SIGNOFF PASS, 29 checks pass (frozen, antenna, rebuilt, faults and record not applicable) | engine-25 |
+| Engine setup slack at SS | not negative | +0.85 ps in func and mbist (m_axis_tready into the stream output's slot count), +222.1 ps in shift | engine-25 sign-off |
+| Engine hold slack | not negative | +5.8 ps at FF in every mode (a reduction register's scan input), +15.8 ps at SS | engine-25 sign-off |
+| Engine clock slew at TT | at most 60 ps | 51.2 ps, no pin over | engine-25 sign-off |
+| Engine slew and capacitance | 0.32 ns, library capacitance | 0.304 ns at SS, no pin over; 14.6 fF the most | engine-25 sign-off |
+| Engine port register skew | 5% of the period (55.6 ps) | 42.2 ps | engine-25 sign-off |
+| Engine gate simulation | every run on both netlists | 24 of 24, BIST runs with planted faults included | engine-25 sign-off |
+| Engine DRC and LVS | pass | pass | engine-25 sign-off |
+| Engine router violations | none | 0 | engine-25 sign-off |
+| core_clk insertion delay | at most 595 ps | 864.1 ps (late, a stream output skid register behind the ECO's clock splits); 817.6 ps on engine-13 | clock-report, engine-25 |
+| Skew across the hierarchy | at most 100 ps | 231.3 ps (632.8 to 864.1 ps); 171.5 ps on engine-13 | clock-report, engine-25 |
+| Stagger spacing at FF | at least 250 ps | 85.5 ps between groups 0 and 1 (98.1 ps on engine-13) | stagger-spacing, engine-25 |
+| Flat timing | not negative | func, mbist and capture fail: SS setup -23.0 ps (the m_axis_tvalid output, func and mbist); hold -12.3 ps at SS (15 endpoints, scan_in into the register port's SI pins) and -21.2 ps at FF (535 endpoints, s_axis_tdata into the stream input). Shift passes at SS and FF. Its core_clk port budgets count from a tile register nearest the mean across the hierarchy, sign-off's from a top register | flat-timing, engine-25 |
+| Engine IR drop | 2.0% | 1.82% (functional), 0.78% (shift workload) | engine-25 sign-off, shift variant |
+| Engine power | reported | 381.7 mW functional, 115.8 mW shift | engine-25 sign-off, shift variant |
+| SLVT share, engine top | at most 28% | 6.26% of 40,639 cells | check-vt, engine-25 |
+| Chain shift on the final netlists | every bit of flush and random pattern | pass at FF and SS, 16 chains | make netsim, engine-25 |
+| Four-state reset run on the final netlists | no control output X or Z after reset | pass | make netsim, engine-25 |
+| Channels between tiles | at most 12 um | 11.98 and 11.66 um | check-floorplan, engine-25 |
 
 ### What is closed and what is open
 
@@ -155,15 +162,13 @@ failed on an earlier placed engine. The engine's own timing, clock and
 stagger cases cannot show a passing input while the engine itself fails
 those checks, so they have not yet been seen to pass and then fail.
 
-Open, each with its figure above or in signoff/pending:
+Closed since engine-25: the engine's whole sign-off run (SIGNOFF PASS).
 
-- the engine's clocks (clock slew at TT at two reduction register pins)
-  and electrical (slews at the ECO's long-wire buffers and at seven scan
-  enable and repair buffer inputs) classes, each with its engine-24 figure
-  in signoff/pending. The engine's slack class passes since engine-24;
-- insertion delay (863.3 ps against 595 ps) and skew across the hierarchy
-  (231.7 ps against 100 ps) and the stagger spacing between the top and
-  tile 0 (84.9 ps against 250 ps), which need a shallower top tree with less
+Open, each with its figure above (signoff/pending is empty):
+
+- insertion delay (864.1 ps against 595 ps) and skew across the hierarchy
+  (231.3 ps against 100 ps) and the stagger spacing between the top and
+  tile 0 (85.5 ps against 250 ps), which need a shallower top tree with less
   spread. On engine-13 the core_clk path from the southwest pin to the
   tree's root took 220 ps at SS and the top register tree below the root
   multiplexer about 400 ps more, with two balancing delay cells and a
@@ -237,10 +242,15 @@ addresses say so.
   Rerouting such nets in corridors on M4 to M7 over their pins' bounding
   box crashed the detailed router on a net whose box crosses tile 0
   (engine-23's first trial, runs/engine-23.rst), so the fourth and fifth
-  passes leave them. Every pass reroutes all scan enable nets (against
-  DRT-1231), and their slews moved with each route: six scan enable pins of
-  the reduction and the BIST are over the limit on engine-24 (up to
-  0.362 ns).
+  passes leave them; the sixth puts repeaters on their routed wires
+  (engine-25). Every pass reroutes all scan enable nets (against DRT-1231),
+  and their slews moved with each route. The sixth pass's repeaters and
+  clock pin buffers are placed and timed on estimates, like the earlier
+  passes' cells: on engine-25 sign-off's hold at FF fell to +5.8 ps at the
+  scan input of a reduction register behind a new clock pin buffer, where
+  the repair aimed at 10 ps, and setup at SS stands at +0.85 ps. One spine
+  net at 0.304 ns (0.32 ns limit) was left, as the ECO read it under its
+  310 ps repeater threshold.
 - The spine is the top's only east-west path below M7, and it routes only
   with 5% of its tracks kept back and the clock nets on M4 to M7 (engine-12).
   At 12% it overflowed at its east end, where the drain buses enter the east
@@ -327,7 +337,8 @@ result is rebuilt from the committed files by these targets, `make engine`
 running every stage of both levels in order.
 On this machine (15 cores, 8 threads a run) the tile takes about an hour to
 its abstract, the engine about 20 minutes from synthesis to its clock tree
-and about 75 minutes through routing, and the post-route ECO's five passes
-about 2.6 hours more (3,315, 1,542, 1,379, 1,670 and 1,539 s on engine-22
-to engine-24, each pass's own log); the engine's whole sign-off run takes
-about 39 minutes.
+and about 75 minutes through routing, and the post-route ECO's six passes
+about 2.9 hours more (3,315, 1,542, 1,379, 1,670, 1,539 and 1,044 s on
+engine-22 to engine-25, each pass's own log, and a reroute session of under
+a minute after each); the engine's whole sign-off run takes about 40
+minutes.
