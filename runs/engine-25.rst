@@ -4,7 +4,7 @@ engine-25: a sixth post-route ECO pass, slews behind their nets
 
 engine-25 is engine-24 (runs/engine-23.rst) with the post-route ECO's sixth
 pass (ECO_PASS=6 of flow/scripts/engine_eco.tcl, as commit f93cf36 took
-it), run in a variant of its own from engine-24's routed database at 8
+it; later commits changed only its comments), run in a variant of its own from engine-24's routed database at 8
 threads, then finished and written to GDS. It is the layout of record, and
 its whole sign-off run is SIGNOFF PASS.
 
@@ -17,14 +17,15 @@ engine-24's sign-off was OPEN on two classes: electrical (48 slew pins over
 and the flow's extraction (it reproduced sign-off's list to the picosecond)
 read each pin's net, driver and wire:
 
-- 43 of the pins, the six scan enable pins among them, were loads of one
+- 34 of the pins, the six scan enable pins among them, were loads of one
   scan enable net, place5843 (a BUFx5) driving 51 loads, 37 of them the
   earlier passes' slew buffers. Its own output was at 288 ps at SS, under
   the ECO's 290 ps driver target, and its loads at up to 362 ps.
-- 15 were behind two-pin nets of 170 to 250 um, all but two along the
-  spine between the earlier passes' BUFx12f buffers, whose outputs were at
-  10 to 20 ps: the wire alone made the slew. Most were routed on M2 within a
-  micron of a tile's edge (0.513 ns over 174 um); on M4 the same length gave
+- 14 were behind two-pin nets of 170 to 250 um, all but two along the
+  spine: 13 from the earlier passes' BUFx12f buffers, whose outputs were at
+  10 to 21 ps, so that the wire alone made the slew, and one
+  (bcast_valid[2]) from an INVx2 at 273 ps. Eight were routed on M2 within
+  2 um of a tile's edge (0.513 ns over 174 um); on M4 the same length gave
   0.37 ns. Those buffers had been put halfway along nets that ran the
   spine's whole length, which left 170 um to the next one.
 - The two clock pins were reduction registers on leaf nets of about 100 um
@@ -46,8 +47,8 @@ The pass (section Slews at loads) reads every miss before its first edit:
   macro. 15 pins got 30 repeaters; for wire6286's 250 um net one of three
   places lay over the vector buffer's macros and was left;
 - a register clock pin over 62 ps at SS gets a BUFx4f of its own beside it
-  (sign-off's TT figures on engine-24 were within 3% of the flow's SS ones
-  at those pins): 2 pins.
+  (at the worst pin on engine-24 sign-off read 79.5 ps at TT against 60 ps,
+  and the flow's extraction 82.0 ps at SS): 2 pins, at 82.0 and 74.8 ps.
 
 A tile's input pins are left out: the tile's timing view has no slew
 limit, and sign-off lists none there. The first trials of the pass were

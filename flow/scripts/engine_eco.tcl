@@ -912,11 +912,11 @@ puts "eco: $vt_swaps cells swapped to SLVT"
 # LOAD_SPLIT_MIN or more; puts repeaters on the routed wire up to a load over
 # REPEATER_SLEW, so that no segment is over REPEATER_SEGMENT; and gives a
 # register's clock pin over CLOCK_PIN_SLEW at SS a small buffer of its own
-# beside it (sign-off's TT figures on engine-24 were within 3% of the flow's
-# SS ones at those pins). It adds no other clock buffer. The earlier passes'
-# long-wire buffers went on the guides of the net they split, halfway
-# between its driver and the load, which on a net along the whole spine left
-# 170 um to the next.
+# beside it (at the worst pin on engine-24 sign-off read 79.5 ps at TT against
+# 60 ps, and the flow's extraction 82.0 ps at SS). It adds no other clock
+# buffer. The earlier passes' long-wire buffers went on the guides of the net
+# they split, halfway between its driver and the load, which on a net along
+# the whole spine left 170 um to the next.
 set load_split_min     8
 set load_split_group   12
 set load_split_slew    150
