@@ -690,6 +690,29 @@ set skew_cell   $::env(ENGINE_CLOCK_DELAY_CELL)
 set skew_step   25
 set skew_margin 15
 set skew_groups [dict create]
+
+# The cells also count against the insertion delay limit. On engine-27 they
+# moved the west strip's latest register from 552.3 to 595.0 ps (insertion
+# limit 595 ps). A register's late clock arrival at SS, with the derate,
+# plus its cells (about 26 ps each there) stays under ECO_CLOCK_LATEST, in ps.
+set clock_latest [expr { [info exists ::env(ECO_CLOCK_LATEST)] ? $::env(ECO_CLOCK_LATEST) : 1e9 }]
+proc slow_late_clock { pin } {
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths  [$vertex path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [regexp {^\S+ (\S+) \S+ (\S+) \^} [$path tag] -> scene name] && $scene eq "slow"
+         && $name in {core_clk cfg_clk} } {
+      set time [sta::time_sta_ui [expr { [$path arrival] - [[sta::find_clock $name] time rise] }]]
+      if { $latest eq "" || $time > $latest } {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
 # A search frees the path ends of the one before, so the misses are read first
 set misses [dict create]
 foreach path_end [expr { $eco_pass in {1 5 6} ? [violating_ends slow max] : {} }] {
@@ -725,8 +748,13 @@ dict for { inst need } $misses {
     set room [expr { min($room, $port_keep - [dict get $port_offsets [$inst getName]]) }]
   }
   set cells [expr { min(int(ceil($need / $skew_step)), int(floor($room / ($skew_step + 1)))) }]
+  set late  [slow_late_clock [get_pins "[$inst getName]/$clk_name"]]
+  if { $late eq "" } {
+    error "eco: no slow-corner clock arrival at [$inst getName]/$clk_name"
+  }
+  set cells [expr { min($cells, int(floor(($clock_latest - $late) / 26.0))) }]
   if { $cells < 1 } {
-    puts "eco: [$inst getName] misses by [format %.1f $need] ps, its launch slack leaves no room"
+    puts "eco: [$inst getName] misses by [format %.1f $need] ps, its launch slack or ECO_CLOCK_LATEST leaves no room"
     continue
   }
   dict lappend skew_groups [list [[$clk getNet] getName] $cells] "[$inst getName]/$clk_name"

@@ -134,6 +134,103 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# -- Long leaf nets ------------------------------------------------------------
+# The tree builder gave some gates' leaf nets sinks over 80 to 100 um of the
+# spine (the reduction's entries in tile 2's column, the stream output's skid
+# and output leaves), whose register clock pins then read up to 163.5 ps of
+# slew at TT against sign-off's 60 ps (engine-26). On engine-27 the
+# post-route ECO split 26 such nets after the tree had been balanced, and
+# the registers behind them came 40 to 50 ps after their branches (skew
+# 119.0 to 163.6 ps, runs/engine-27.rst). They are now split here, ahead of
+# the balancing: each leaf net with a register or gate clock pin over
+# ENGINE_CLOCK_LEAF_SLEW at SS on the calibrated estimate has its sinks cut
+# into two halves across the longer side of their box, each half fed by a
+# clock buffer at its centre, in up to two rounds. The estimate reads these
+# nets higher than the extraction: on engine-27's tree it put 61 clock nets
+# over 64 ps at SS, where the ECO found 26 over 55 ps on the route's
+# extraction, so the threshold lies above the ECO's.
+set unit        [expr { [get_property [get_clocks core_clk] period] / 1111.0 }]
+set leaf_limit  [expr { $::env(ENGINE_CLOCK_LEAF_SLEW) * $unit }]
+set split_cell  $::env(ENGINE_CLOCK_SPLIT_CELL)
+
+proc leaf_net_over { net limit } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [$master isBlock] || ![$master isSequential] } {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if { $pin ne "" && max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $limit } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set split_buffers 0
+for { set round 0 } { $round < 2 } { incr round } {
+  set over {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || [$net isSpecial] } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set driver_name [[$driver getInst] getName]
+    set driver_cell [[[$driver getInst] getMaster] getName]
+    if { !([string match clkbuf_* $driver_name] || [string match clock_split_* $driver_name]
+           || [string match ICG* $driver_cell]) } {
+      continue
+    }
+    if { [leaf_net_over $net $leaf_limit] } {
+      lappend over $net
+    }
+  }
+  puts "post CTS: leaf round $round, [llength $over] leaf nets over [expr { $leaf_limit / $unit }] ps"
+  if { [llength $over] == 0 } {
+    break
+  }
+  foreach net $over {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if { [llength $sinks] < 2 } {
+      continue
+    }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width  [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+    set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    set axis   [expr { $width >= $height ? 1 : 2 }]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half   [expr { [llength $sorted] / 2 }]
+    puts [format "post CTS: leaf net %s split, %d sinks over %.1f x %.1f um" [$net getName] [llength $sinks] \
+            [ord::dbu_to_microns $width] [ord::dbu_to_microns $height]]
+    foreach group [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]] {
+      set cx [expr { round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group])) }]
+      set cy [expr { round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group])) }]
+      set pins [lmap sink $group { get_pins "[[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]" }]
+      set name clock_split_$split_buffers
+      insert_buffer -buffer_cell $split_cell -load_pins $pins \
+        -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
+        -buffer_name $name -net_name ${name}_net
+      [[lindex $group 0 0] getNet] setSigType CLOCK
+      incr split_buffers
+    }
+  }
+  estimate_parasitics -placement
+}
+puts "post CTS: $split_buffers clock buffers on split leaf nets"
+
 # Early arrivals at the slow corner are compared, the corner at which the
 # tile's latency is measured and the hierarchy's insertion delay and skew
 # are held. With both corners loaded, a pin's arrival_min_rise property is
@@ -343,10 +440,15 @@ puts "post CTS: [balance_branches $target 0] delay cells on the branches"
 # The tree builder starts a gate's tree at the gate, so its registers come
 # after the region's own by the gate and its tree. Each gate is brought to
 # its region's mean: its clock pin moves up the region's tree, through the
-# root and the branch's delay cells but never onto a trunk, to the first net
-# that leads it by the excess, and what that net leads by beyond the excess
-# is made up by delay cells ahead of the gate. An early gate takes delay
-# cells only. Every move is found on one timing update and then made.
+# root and the branch's delay cells as far as the trunk's tap that feeds the
+# branch but no further along the trunk, to the first net that leads it by
+# the excess, and what that net leads by beyond the excess is made up by
+# delay cells ahead of the gate. A gate never lands on a net that a delay
+# cell drives: on engine-27, 31 gates moved onto the delay cells' nets of
+# their branches, whose BUFx4 cells then drove the gates' wires, and the
+# branches came 6 to 36 ps later, which the second balancing passed on to
+# every branch (its target rose from 482.5 to 520.7 ps). An early gate takes
+# delay cells only. Every move is found on one timing update and then made.
 update_arrivals
 set moves {}
 dict for { group region } $::gate_region {
@@ -360,17 +462,16 @@ dict for { group region } $::gate_region {
     set net    [[$gate findITerm CLK] getNet]
     set best   $net
     for { set depth 0 } { $depth < 40 } { incr depth } {
-      if { [net_arrival $net] <= $wanted + $::tolerance } {
-        break
-      }
       set driver [[$net getFirstOutput] getInst]
-      set above  [[$driver findITerm A] getNet]
-      set feeder [[[$above getFirstOutput] getInst] getName]
-      if { [string match clock_trunk_* $feeder] || [string match u_clocking.u_mux_* $feeder] } {
+      if { ![string match clock_delay_* [$driver getName]] && [net_arrival $net] <= $wanted + $::tolerance } {
+        set best $net
         break
       }
-      set net  $above
-      set best $net
+      if { [string match clock_trunk_* [$driver getName]] || [string match u_clocking.u_mux_* [$driver getName]] } {
+        set best $net
+        break
+      }
+      set net [[$driver findITerm A] getNet]
     }
     set cells [expr { max(0, int(round(($wanted - [net_arrival $best]) / (23.0 * $::ps)))) }]
     if { $best ne [[$gate findITerm CLK] getNet] } {

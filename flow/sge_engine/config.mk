@@ -90,7 +90,7 @@ export IO_PLACER_V            = M5
 # Placement
 # -----------------------------------------------------------------------------
 export PLACE_DENSITY_LB_ADDON = 0.20
-export POST_GLOBAL_PLACE_TCL  = flow/scripts/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL  = flow/scripts/engine_post_global_place.tcl
 export SCAN_STITCH_TCL       ?= flow/scripts/scan_stitch.tcl
 
 # Repair buffers long nets along straight lines, some of them over the tiles,
@@ -132,6 +132,11 @@ export ENGINE_TILE_LATENCY_PS = 169
 # scripts/clock_estimate.tcl and flow/scripts/engine_clock_trim.tcl
 export ENGINE_TILE_LATE_PS    = 187 233
 export ENGINE_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+# Leaf nets split ahead of the balancing (engine_post_cts.tcl, Long leaf
+# nets): a register or gate clock pin over this slew at SS, in ps, on the
+# calibrated estimate, and the buffer that feeds each half
+export ENGINE_CLOCK_LEAF_SLEW = 65
+export ENGINE_CLOCK_SPLIT_CELL = BUFx16f_ASAP7_75t_SL
 # Repeaters on signal nets longer than this, in um, after the tree
 export ENGINE_MAX_WIRE_LENGTH = 80
 # engine-25 kept +0.85 ps of setup and +5.8 ps of hold at sign-off after six
@@ -184,8 +189,14 @@ export ECO_NEIGHBOUR_WIRES    = 0
 # Rounds of clock net splits (engine_eco.tcl, Clock wires). The tree builder
 # gave the gates whose registers stand along the spine leaf nets up to 100 um
 # wide (t1: 158 register clock pins over sign-off's 60 ps at TT, the worst
-# 163.5 ps at u_reduce.g_tile[2].g_entry[6].stored[2]).
-export ECO_CLOCK_SPLIT_ROUNDS = 2
+# 163.5 ps at u_reduce.g_tile[2].g_entry[6].stored[2]). engine-27's two
+# rounds after the route put the registers behind them 40 to 50 ps late;
+# those nets are now split after the tree, ahead of the balancing
+# (ENGINE_CLOCK_LEAF_SLEW), and the ECO splits none.
+export ECO_CLOCK_SPLIT_ROUNDS = 0
+# Latest late clock arrival at SS, in ps, that the ECO's useful skew may
+# bring a register to: the insertion limit of 595 ps, less a margin
+export ECO_CLOCK_LATEST       = 580
 
 # Clock branches trimmed on the routed extraction (engine_clock_trim.tcl):
 # the spread and the latest register are held this far inside the 100 ps
