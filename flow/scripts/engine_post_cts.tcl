@@ -141,14 +141,22 @@ estimate_parasitics -placement
 # slew at TT against sign-off's 60 ps (engine-26). On engine-27 the
 # post-route ECO split 26 such nets after the tree had been balanced, and
 # the registers behind them came 40 to 50 ps after their branches (skew
-# 119.0 to 163.6 ps, runs/engine-27.rst). They are now split here, ahead of
-# the balancing: each leaf net with a register or gate clock pin over
-# ENGINE_CLOCK_LEAF_SLEW at SS on the calibrated estimate has its sinks cut
-# into two halves across the longer side of their box, each half fed by a
-# clock buffer at its centre, in up to two rounds. The estimate reads these
-# nets higher than the extraction: on engine-27's tree it put 61 clock nets
-# over 64 ps at SS, where the ECO found 26 over 55 ps on the route's
-# extraction, so the threshold lies above the ECO's.
+# 119.0 to 163.6 ps, runs/engine-27.rst). The leaf buffers of those nets
+# stood 30 to 80 um from their sinks: the tree builder's branch points lie
+# at the middle of a gate's registers, which for the reduction's entries in
+# tile 2's column stand in two groups, along the spine and in the east
+# strip. Here, ahead of the balancing, each leaf buffer that stands more than
+# ENGINE_CLOCK_LEAF_MOVE um from the centre of its sinks moves there, which
+# keeps every register at its depth. Then, once, each leaf net with a
+# register or gate clock pin still over ENGINE_CLOCK_LEAF_SLEW at SS on the
+# calibrated estimate has its sinks cut into two halves across the longer
+# side of their box, each half fed by a clock buffer at its centre. A first
+# trial split in two rounds and without the moves: 88 buffers, and the
+# reduction's gates in tile 2's column spread their registers over 90 ps on
+# the estimate (4_cts skew 104.5 ps, against 82.7 on engine-27). The
+# estimate reads these nets higher than the extraction: on engine-27's tree
+# it put 61 clock nets over 64 ps at SS, where the ECO found 26 over 55 ps
+# on the route's extraction, so the threshold lies above the ECO's.
 set unit        [expr { [get_property [get_clocks core_clk] period] / 1111.0 }]
 set leaf_limit  [expr { $::env(ENGINE_CLOCK_LEAF_SLEW) * $unit }]
 set split_cell  $::env(ENGINE_CLOCK_SPLIT_CELL)
@@ -170,8 +178,56 @@ proc leaf_net_over { net limit } {
   return 0
 }
 
+# The sinks of a net that drives a register or gate clock pin, or none
+proc leaf_sinks { net } {
+  set sinks {}
+  set leaf  0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [$master isSequential] && ![$master isBlock] } {
+      set leaf 1
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  return [expr { $leaf ? $sinks : {} }]
+}
+
+set move_limit [expr { round($::env(ENGINE_CLOCK_LEAF_MOVE) * [$block getDbUnitsPerMicron]) }]
+set moved_leaves 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" || [$net isSpecial] } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] } {
+    continue
+  }
+  set sinks [leaf_sinks $net]
+  if { [llength $sinks] == 0 } {
+    continue
+  }
+  set cx [expr { round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / double([llength $sinks])) }]
+  set cy [expr { round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 2 }]] / double([llength $sinks])) }]
+  lassign [$driver getAvgXY] found dx dy
+  set distance [expr { abs($cx - $dx) + abs($cy - $dy) }]
+  if { $distance > $move_limit } {
+    set inst [$driver getInst]
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    incr moved_leaves
+    puts [format "post CTS: leaf buffer %s moved %.1f um to the centre of its %d sinks" [$inst getName] \
+            [ord::dbu_to_microns $distance] [llength $sinks]]
+  }
+}
+estimate_parasitics -placement
+puts "post CTS: $moved_leaves leaf buffers moved to their sinks"
+
 set split_buffers 0
-for { set round 0 } { $round < 2 } { incr round } {
+for { set round 0 } { $round < 1 } { incr round } {
   set over {}
   foreach net [$block getNets] {
     if { [$net getSigType] ne "CLOCK" || [$net isSpecial] } {

@@ -53,3 +53,16 @@ set_global_routing_layer_adjustment M2-M7 $::env(ENGINE_GRT_ADJUSTMENT)
 # which routed in 18 minutes but breaks the specification's top signal layer.
 # The layers are set in config.mk.
 set_routing_layers -signal $::env(ENGINE_SIGNAL_LAYERS) -clock $::env(ENGINE_CLOCK_LAYERS)
+
+# -----------------------------------------------------------------------------
+# Slew margin of the repair after global routing
+# -----------------------------------------------------------------------------
+# On engine-27 and engine-28 sign-off read 46 pins over the 0.32 ns slew
+# limit at SS (0.397 ns the worst), all on the BIST's expected-bit net at the
+# output buffer's compare tree, which the flow's repairs and the post-route
+# ECO had not brought under the limit. The repair after global
+# routing (repair_design in the flow's global_route.tcl, which reads
+# SLEW_MARGIN) aims ENGINE_GRT_SLEW_MARGIN percent inside the limit. It is set
+# here so that the stages before keep their repair as it was.
+set ::env(SLEW_MARGIN) $::env(ENGINE_GRT_SLEW_MARGIN)
+puts "pre global route: slew margin $::env(SLEW_MARGIN)% for the repair after global routing"

@@ -132,9 +132,12 @@ export ENGINE_TILE_LATENCY_PS = 169
 # scripts/clock_estimate.tcl and flow/scripts/engine_clock_trim.tcl
 export ENGINE_TILE_LATE_PS    = 187 233
 export ENGINE_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
-# Leaf nets split ahead of the balancing (engine_post_cts.tcl, Long leaf
-# nets): a register or gate clock pin over this slew at SS, in ps, on the
-# calibrated estimate, and the buffer that feeds each half
+# Leaf nets ahead of the balancing (engine_post_cts.tcl, Long leaf nets): a
+# leaf buffer farther than this from its sinks' centre, in um, moves there;
+# a leaf net with a register or gate clock pin then still over this slew at
+# SS, in ps, on the calibrated estimate is split, with this buffer on each
+# half
+export ENGINE_CLOCK_LEAF_MOVE = 15
 export ENGINE_CLOCK_LEAF_SLEW = 65
 export ENGINE_CLOCK_SPLIT_CELL = BUFx16f_ASAP7_75t_SL
 # Repeaters on signal nets longer than this, in um, after the tree
@@ -161,6 +164,10 @@ export ENGINE_SIGNAL_LAYERS  ?= M2-M7
 export ENGINE_CLOCK_LAYERS   ?= M4-M7
 
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion
+
+# Slew margin of the repair after global routing, in percent
+# (engine_pre_grt.tcl)
+export ENGINE_GRT_SLEW_MARGIN = 20
 
 # The flow's incremental routes cannot accept overflow (GRT-0116), so the
 # first route must end without any. The incremental route after the flow's
