@@ -675,6 +675,177 @@ proc port_register_offsets { } {
 }
 
 # -----------------------------------------------------------------------------
+# Late clock arrivals
+# -----------------------------------------------------------------------------
+# The cells also count against the insertion delay limit. On engine-27 they
+# moved the west strip's latest register from 552.3 to 595.0 ps (insertion
+# limit 595 ps). A register's late clock arrival at SS, with the derate,
+# plus its cells (about 26 ps each there) stays under ECO_CLOCK_LATEST, in ps.
+set clock_latest [expr { [info exists ::env(ECO_CLOCK_LATEST)] ? $::env(ECO_CLOCK_LATEST) : 1e9 }]
+proc slow_late_clock { pin } {
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths  [$vertex path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene name] && $scene eq "slow"
+         && $name in {core_clk cfg_clk} } {
+      set time [sta::time_sta_ui [expr { [$path arrival] - [[sta::find_clock $name] time rise] }]]
+      if { $latest eq "" || $time > $latest } {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# -----------------------------------------------------------------------------
+# Branch balance on the extraction
+# -----------------------------------------------------------------------------
+# The branches were balanced on placement estimates after the tree. The
+# route's extraction put the east strip's region earlier than the estimate
+# had: on engine-27 its registers came at 487.6 to 563.3 ps, against 537.5
+# to 578.8 ps on the global route's estimate, which made it the earliest
+# branch by about 40 ps and left the skew across the hierarchy at 119.0 ps
+# before any ECO change (runs/engine-27.rst). The clock trim after the ECO
+# can only swap cells between Vt flavours, a few ps each. Here each branch
+# (a region, the configuration registers or a tile, read as its clock pin
+# plus ENGINE_TILE_LATE_PS) whose earliest register is more than
+# ECO_BRANCH_SKEW (ps) before the latest register of any branch takes delay
+# cells at its head, about 26 ps each at SS, as many as close the gap but
+# none that would put its own latest register after that latest one. Late
+# arrivals at SS with the SDC's derate, on the extraction.
+set branch_skew [expr { [info exists ::env(ECO_BRANCH_SKEW)] ? $::env(ECO_BRANCH_SKEW) : 1e9 }]
+lassign $::env(ENGINE_TILE_LATE_PS) tile_low tile_high
+
+proc eco_register_branch { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  for { set depth 0 } { $depth < 60 && $net ne "NULL" } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set cell [$driver getInst]
+    set name [$cell getName]
+    if { [regexp {^clock_region_(\w+)$} $name -> region] } {
+      return $region
+    }
+    if { [regexp {^clock_delay_region_(\w+?)_[0-9]+$} $name -> region] } {
+      return $region
+    }
+    if { $name eq "u_clocking.u_mux_cfg.u_cell" } {
+      return cfg
+    }
+    if { [string match u_clocking.u_mux_* $name] } {
+      return ""
+    }
+    set input [$cell findITerm A]
+    if { $input eq "NULL" } {
+      set input [$cell findITerm CLK]
+    }
+    if { $input eq "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set branch_added 0
+if { $branch_skew < 1e9 } {
+  report_worst_slack -max -digits 1
+  set branch_pins [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isSequential] || [$master isBlock] || [$inst findITerm CLK] eq "NULL"
+         || [string match ICG* [$master getName]] || [string match DLL* [$master getName]] } {
+      continue
+    }
+    set branch [eco_register_branch $inst]
+    if { $branch ne "" } {
+      dict lappend branch_pins $branch [get_pins [$inst getName]/CLK]
+    }
+  }
+  set spans [dict create]
+  foreach tile {0 1 2 3} {
+    set pin_late [slow_late_clock [get_pins u_tile$tile/clk]]
+    if { $pin_late eq "" } {
+      error "eco: no slow-corner clock arrival at u_tile$tile/clk"
+    }
+    dict set spans tile$tile [list [expr { $pin_late + $tile_low }] [expr { $pin_late + $tile_high }]]
+  }
+  dict for { branch pins } $branch_pins {
+    set times {}
+    foreach pin $pins {
+      set time [slow_late_clock $pin]
+      if { $time eq "" } {
+        error "eco: no slow-corner clock arrival at [get_full_name $pin]"
+      }
+      lappend times $time
+    }
+    dict set spans $branch [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap { branch span } $spans { lindex $span 1 }]]
+  puts [format "eco: branches before, latest register %.1f ps: %s" $latest \
+          [join [lmap { branch span } $spans { format "%s %.1f-%.1f" $branch {*}$span }] ", "]]
+  dict for { branch span } $spans {
+    lassign $span low high
+    set cells [expr { int(ceil(($latest - $branch_skew - $low) / 26.0)) }]
+    set cells [expr { min($cells, int(floor(($latest - $high) / 26.0))) }]
+    if { $cells < 1 } {
+      continue
+    }
+    # The head of the branch: a tile's or the configuration multiplexer's
+    # output, or the topmost of a region's delay cells
+    if { [string match tile* $branch] || $branch eq "cfg" } {
+      set mux  [$block findInst u_clocking.u_mux_[expr { $branch eq "cfg" ? "cfg" : $branch }].u_cell]
+      set head $mux
+    } else {
+      set head [$block findInst clock_region_$branch]
+      while { 1 } {
+        set driver [[[$head findITerm A] getNet] getFirstOutput]
+        if { ![string match clock_delay_region_* [[$driver getInst] getName]] } {
+          break
+        }
+        set head [$driver getInst]
+      }
+    }
+    lassign [$head getLocation] x y
+    for { set k 0 } { $k < $cells } { incr k } {
+      set name eco_branch_$branch_added
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      if { [string match tile* $branch] || $branch eq "cfg" } {
+        set old_net [[$head findITerm Y] getNet]
+        insert_buffer -buffer_cell $::env(ENGINE_CLOCK_DELAY_CELL) -net [get_nets [$old_net getName]] \
+          -location $location -buffer_name $name -net_name ${name}_net
+        set top_net [[$head findITerm Y] getNet]
+        set loads [lsearch -all -inline -not [lmap iterm [$top_net getITerms] \
+                     { expr { [$iterm isOutputSignal] ? "" : [$iterm getInst] } }] ""]
+        if { [llength $loads] != 1 } {
+          error "eco: the delay cell at $branch's head is not the multiplexer's only load"
+        }
+        set new_inst [lindex $loads 0]
+      } else {
+        set old_net [[$head findITerm A] getNet]
+        insert_buffer -buffer_cell $::env(ENGINE_CLOCK_DELAY_CELL) -load_pins [get_pins [$head getName]/A] \
+          -location $location -buffer_name $name -net_name ${name}_net
+        set new_inst [[[[$head findITerm A] getNet] getFirstOutput] getInst]
+        set head $new_inst
+      }
+      dict set clock_split [$old_net getName] 1
+      foreach net [list [[$new_inst findITerm A] getNet] [[$new_inst findITerm Y] getNet]] {
+        $net setSigType CLOCK
+        dict set clock_split [$net getName] 1
+      }
+      incr branch_added
+    }
+    puts [format "eco: branch %s, %.1f to %.1f ps, %d delay cells at its head" $branch $low $high $cells]
+  }
+}
+puts "eco: $branch_added delay cells at branch heads"
+
+# -----------------------------------------------------------------------------
 # Useful skew at setup misses
 # -----------------------------------------------------------------------------
 # m_axis_tready reaches the stream output's beat counter from the east edge
@@ -691,28 +862,6 @@ set skew_step   25
 set skew_margin 15
 set skew_groups [dict create]
 
-# The cells also count against the insertion delay limit. On engine-27 they
-# moved the west strip's latest register from 552.3 to 595.0 ps (insertion
-# limit 595 ps). A register's late clock arrival at SS, with the derate,
-# plus its cells (about 26 ps each there) stays under ECO_CLOCK_LATEST, in ps.
-set clock_latest [expr { [info exists ::env(ECO_CLOCK_LATEST)] ? $::env(ECO_CLOCK_LATEST) : 1e9 }]
-proc slow_late_clock { pin } {
-  set vertex [lindex [$pin vertices] 0]
-  set latest ""
-  set paths  [$vertex path_iterator rise max]
-  while { [$paths has_next] } {
-    set path [$paths next]
-    if { [regexp {^\S+ (\S+) \S+ (\S+) \^} [$path tag] -> scene name] && $scene eq "slow"
-         && $name in {core_clk cfg_clk} } {
-      set time [sta::time_sta_ui [expr { [$path arrival] - [[sta::find_clock $name] time rise] }]]
-      if { $latest eq "" || $time > $latest } {
-        set latest $time
-      }
-    }
-  }
-  $paths finish
-  return $latest
-}
 # A search frees the path ends of the one before, so the misses are read first
 set misses [dict create]
 foreach path_end [expr { $eco_pass in {1 5 6} ? [violating_ends slow max] : {} }] {
