@@ -48,11 +48,17 @@
 #
 # A sixth pass (ECO_PASS=6) is the fifth with the slews that engine-24's
 # sign-off found behind their nets repaired (see Slews at loads).
+#
+# A seventh pass (ECO_PASS=7) is the sixth again, on the sixth's database
+# after its reroute (5_4_eco_pass6.odb) and its extraction. On engine-29 the
+# sixth pass, read from the route, left setup -18.9 ps at SS at five of the
+# stream output's remaining count registers from m_axis_tready, which were
+# not among its misses before it (its own extraction after the pass).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_pass [expr { [info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1 }]
-if { $eco_pass ni {1 2 3 4 5 6} } {
-  error "eco: ECO_PASS must be 1 to 6"
+if { $eco_pass ni {1 2 3 4 5 6 7} } {
+  error "eco: ECO_PASS must be 1 to 7"
 }
 set previous_pass [expr { $eco_pass - 1 }]
 # A later pass starts from the pass before's database after its reroute
@@ -678,10 +684,13 @@ proc port_register_offsets { } {
 # Late clock arrivals
 # -----------------------------------------------------------------------------
 # The cells also count against the insertion delay limit. On engine-27 they
-# moved the west strip's latest register from 552.3 to 595.0 ps (insertion
-# limit 595 ps). A register's late clock arrival at SS, with the derate,
-# plus its cells (about 26 ps each there) stays under ECO_CLOCK_LATEST, in ps.
-set clock_latest [expr { [info exists ::env(ECO_CLOCK_LATEST)] ? $::env(ECO_CLOCK_LATEST) : 1e9 }]
+# moved the west strip's latest register from 552.3 to 595.0 ps, under the
+# tiles' latest (606.6 ps). A register's late clock arrival at SS, with the
+# derate, plus its cells (about 26 ps each there) stays under the latest
+# register's as the pass finds it (a tile's clock pin plus the top of
+# ENGINE_TILE_LATE_PS, or a top register), so that useful skew never raises
+# the insertion delay. A fixed bound of 580 ps, tried on engine-29, was
+# under the tiles' latest registers (609.1 ps) and only cost room.
 proc slow_late_clock { pin } {
   set vertex [lindex [$pin vertices] 0]
   set latest ""
@@ -700,150 +709,31 @@ proc slow_late_clock { pin } {
   return $latest
 }
 
-# -----------------------------------------------------------------------------
-# Branch balance on the extraction
-# -----------------------------------------------------------------------------
-# The branches were balanced on placement estimates after the tree. The
-# route's extraction put the east strip's region earlier than the estimate
-# had: on engine-27 its registers came at 487.6 to 563.3 ps, against 537.5
-# to 578.8 ps on the global route's estimate, which made it the earliest
-# branch by about 40 ps and left the skew across the hierarchy at 119.0 ps
-# before any ECO change (runs/engine-27.rst). The clock trim after the ECO
-# can only swap cells between Vt flavours, a few ps each. Here each branch
-# (a region, the configuration registers or a tile, read as its clock pin
-# plus ENGINE_TILE_LATE_PS) whose earliest register is more than
-# ECO_BRANCH_SKEW (ps) before the latest register of any branch takes delay
-# cells at its head, about 26 ps each at SS, as many as close the gap but
-# none that would put its own latest register after that latest one. Late
-# arrivals at SS with the SDC's derate, on the extraction.
-set branch_skew [expr { [info exists ::env(ECO_BRANCH_SKEW)] ? $::env(ECO_BRANCH_SKEW) : 1e9 }]
-lassign $::env(ENGINE_TILE_LATE_PS) tile_low tile_high
-
-proc eco_register_branch { inst } {
-  set net [[$inst findITerm CLK] getNet]
-  for { set depth 0 } { $depth < 60 && $net ne "NULL" } { incr depth } {
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } {
-      return ""
-    }
-    set cell [$driver getInst]
-    set name [$cell getName]
-    if { [regexp {^clock_region_(\w+)$} $name -> region] } {
-      return $region
-    }
-    if { [regexp {^clock_delay_region_(\w+?)_[0-9]+$} $name -> region] } {
-      return $region
-    }
-    if { $name eq "u_clocking.u_mux_cfg.u_cell" } {
-      return cfg
-    }
-    if { [string match u_clocking.u_mux_* $name] } {
-      return ""
-    }
-    set input [$cell findITerm A]
-    if { $input eq "NULL" } {
-      set input [$cell findITerm CLK]
-    }
-    if { $input eq "NULL" } {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
-set branch_added 0
-if { $branch_skew < 1e9 } {
+proc latest_register { } {
   report_worst_slack -max -digits 1
-  set branch_pins [dict create]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if { ![$master isSequential] || [$master isBlock] || [$inst findITerm CLK] eq "NULL"
-         || [string match ICG* [$master getName]] || [string match DLL* [$master getName]] } {
-      continue
-    }
-    set branch [eco_register_branch $inst]
-    if { $branch ne "" } {
-      dict lappend branch_pins $branch [get_pins [$inst getName]/CLK]
-    }
-  }
-  set spans [dict create]
+  set latest -1e9
+  lassign $::env(ENGINE_TILE_LATE_PS) tile_low tile_high
   foreach tile {0 1 2 3} {
     set pin_late [slow_late_clock [get_pins u_tile$tile/clk]]
     if { $pin_late eq "" } {
       error "eco: no slow-corner clock arrival at u_tile$tile/clk"
     }
-    dict set spans tile$tile [list [expr { $pin_late + $tile_low }] [expr { $pin_late + $tile_high }]]
+    set latest [expr { max($latest, $pin_late + $tile_high) }]
   }
-  dict for { branch pins } $branch_pins {
-    set times {}
-    foreach pin $pins {
-      set time [slow_late_clock $pin]
-      if { $time eq "" } {
-        error "eco: no slow-corner clock arrival at [get_full_name $pin]"
-      }
-      lappend times $time
-    }
-    dict set spans $branch [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-  }
-  set latest [tcl::mathfunc::max {*}[lmap { branch span } $spans { lindex $span 1 }]]
-  puts [format "eco: branches before, latest register %.1f ps: %s" $latest \
-          [join [lmap { branch span } $spans { format "%s %.1f-%.1f" $branch {*}$span }] ", "]]
-  dict for { branch span } $spans {
-    lassign $span low high
-    set cells [expr { int(ceil(($latest - $branch_skew - $low) / 26.0)) }]
-    set cells [expr { min($cells, int(floor(($latest - $high) / 26.0))) }]
-    if { $cells < 1 } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isSequential] || [$master isBlock] || [$inst findITerm CLK] eq "NULL"
+         || [string match ICG* [$master getName]] } {
       continue
     }
-    # The head of the branch: a tile's or the configuration multiplexer's
-    # output, or the topmost of a region's delay cells
-    if { [string match tile* $branch] || $branch eq "cfg" } {
-      set mux  [$block findInst u_clocking.u_mux_[expr { $branch eq "cfg" ? "cfg" : $branch }].u_cell]
-      set head $mux
-    } else {
-      set head [$block findInst clock_region_$branch]
-      while { 1 } {
-        set driver [[[$head findITerm A] getNet] getFirstOutput]
-        if { ![string match clock_delay_region_* [[$driver getInst] getName]] } {
-          break
-        }
-        set head [$driver getInst]
-      }
+    set time [slow_late_clock [get_pins [$inst getName]/CLK]]
+    if { $time ne "" } {
+      set latest [expr { max($latest, $time) }]
     }
-    lassign [$head getLocation] x y
-    for { set k 0 } { $k < $cells } { incr k } {
-      set name eco_branch_$branch_added
-      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-      if { [string match tile* $branch] || $branch eq "cfg" } {
-        set old_net [[$head findITerm Y] getNet]
-        insert_buffer -buffer_cell $::env(ENGINE_CLOCK_DELAY_CELL) -net [get_nets [$old_net getName]] \
-          -location $location -buffer_name $name -net_name ${name}_net
-        set top_net [[$head findITerm Y] getNet]
-        set loads [lsearch -all -inline -not [lmap iterm [$top_net getITerms] \
-                     { expr { [$iterm isOutputSignal] ? "" : [$iterm getInst] } }] ""]
-        if { [llength $loads] != 1 } {
-          error "eco: the delay cell at $branch's head is not the multiplexer's only load"
-        }
-        set new_inst [lindex $loads 0]
-      } else {
-        set old_net [[$head findITerm A] getNet]
-        insert_buffer -buffer_cell $::env(ENGINE_CLOCK_DELAY_CELL) -load_pins [get_pins [$head getName]/A] \
-          -location $location -buffer_name $name -net_name ${name}_net
-        set new_inst [[[[$head findITerm A] getNet] getFirstOutput] getInst]
-        set head $new_inst
-      }
-      dict set clock_split [$old_net getName] 1
-      foreach net [list [[$new_inst findITerm A] getNet] [[$new_inst findITerm Y] getNet]] {
-        $net setSigType CLOCK
-        dict set clock_split [$net getName] 1
-      }
-      incr branch_added
-    }
-    puts [format "eco: branch %s, %.1f to %.1f ps, %d delay cells at its head" $branch $low $high $cells]
   }
+  return $latest
 }
-puts "eco: $branch_added delay cells at branch heads"
+
 
 # -----------------------------------------------------------------------------
 # Useful skew at setup misses
@@ -861,10 +751,12 @@ set skew_cell   $::env(ENGINE_CLOCK_DELAY_CELL)
 set skew_step   25
 set skew_margin 15
 set skew_groups [dict create]
+set clock_latest [latest_register]
+puts [format "eco: latest register at %.1f ps, the bound of the useful skew" $clock_latest]
 
 # A search frees the path ends of the one before, so the misses are read first
 set misses [dict create]
-foreach path_end [expr { $eco_pass in {1 5 6} ? [violating_ends slow max] : {} }] {
+foreach path_end [expr { $eco_pass in {1 5 6 7} ? [violating_ends slow max] : {} }] {
   set iterm [sta::sta_to_db_pin [$path_end pin]]
   if { $iterm ne "NULL" && $iterm ne "" } {
     set inst [$iterm getInst]
@@ -903,7 +795,7 @@ dict for { inst need } $misses {
   }
   set cells [expr { min($cells, int(floor(($clock_latest - $late) / 26.0))) }]
   if { $cells < 1 } {
-    puts "eco: [$inst getName] misses by [format %.1f $need] ps, its launch slack or ECO_CLOCK_LATEST leaves no room"
+    puts "eco: [$inst getName] misses by [format %.1f $need] ps, its launch slack or the latest register leaves no room"
     continue
   }
   dict lappend skew_groups [list [[$clk getNet] getName] $cells] "[$inst getName]/$clk_name"

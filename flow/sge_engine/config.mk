@@ -201,13 +201,6 @@ export ECO_NEIGHBOUR_WIRES    = 0
 # those nets are now split after the tree, ahead of the balancing
 # (ENGINE_CLOCK_LEAF_SLEW), and the ECO splits none.
 export ECO_CLOCK_SPLIT_ROUNDS = 0
-# Latest late clock arrival at SS, in ps, that the ECO's useful skew may
-# bring a register to: the insertion limit of 595 ps, less a margin
-export ECO_CLOCK_LATEST       = 580
-# Branches whose earliest register is more than this (ps, late at SS) before
-# the latest register take delay cells at their heads (engine_eco.tcl,
-# Branch balance on the extraction)
-export ECO_BRANCH_SKEW        = 90
 
 # Clock branches trimmed on the routed extraction (engine_clock_trim.tcl):
 # the spread and the latest register are held this far inside the 100 ps
