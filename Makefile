@@ -173,7 +173,7 @@ $(ENGINE_STAMPS)/floorplan.sum: FORCE
 	$(call flow_digest,$@,$(ENGINE_SDC) flow/scripts/engine_outline.tcl flow/scripts/engine_floorplan.tcl flow/scripts/engine_clock_cells.tcl flow/scripts/scan_swap.tcl flow/scripts/report_utilization.tcl flow/scripts/engine_pdn.tcl,$(ENGINE_CONFIG),$(FLOOR_SECTIONS))
 
 $(ENGINE_STAMPS)/place.sum: FORCE
-	$(call flow_digest,$@,flow/scripts/engine_post_global_place.tcl flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl,$(ENGINE_CONFIG),$(PLACE_SECTIONS))
+	$(call flow_digest,$@,flow/scripts/engine_pre_global_place.tcl flow/scripts/engine_post_global_place.tcl flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl,$(ENGINE_CONFIG),$(PLACE_SECTIONS))
 
 $(ENGINE_STAMPS)/cts.sum: FORCE | $(TILE_ABSTRACT)
 	$(call flow_digest,$@,flow/scripts/pre_cts.tcl flow/scripts/engine_pre_cts.tcl flow/scripts/engine_post_cts.tcl $(filter %.lib,$(TILE_ABSTRACT)),$(ENGINE_CONFIG),$(CTS_SECTIONS))

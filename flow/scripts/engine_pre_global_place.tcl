@@ -14,12 +14,13 @@
 # edge 340 to 410 um away with half a period each (sign-off setup -101.7 ps
 # from m_axis_tready, engine-13).
 #
-# The flow's config does not use this hook. It ran once, as a trial from the
-# command line (PRE_GLOBAL_PLACE_TCL, POST_GLOBAL_PLACE_TCL set to
-# engine_post_global_place.tcl, and ENGINE_PIN_REGISTERS with m_axis_tready
-# and the stream output's m_axis_tvalid, remaining*, slots*, read_valid and
-# done registers): 16 registers were held, and global routing after the
-# clock tree then stopped on congestion (GRT-0232), see runs/engine-15.rst.
+# It ran first as a trial from the command line on engine-15's floorplan,
+# with m_axis_tready and the stream output's m_axis_tvalid, remaining*,
+# slots*, read_valid and done registers: 16 registers were held, and global
+# routing after the clock tree then stopped on congestion (GRT-0232) at the
+# spine's east end with a 12% track reserve (runs/engine-15.rst). The
+# flow's config holds the counters that read m_axis_tready (config.mk,
+# Placement), on the designed distribution with a 5% reserve.
 
 set ::engine_pin_registers {}
 if { ![env_var_exists_and_non_empty ENGINE_PIN_REGISTERS] } {

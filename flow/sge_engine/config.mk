@@ -90,6 +90,18 @@ export IO_PLACER_V            = M5
 # Placement
 # -----------------------------------------------------------------------------
 export PLACE_DENSITY_LB_ADDON = 0.20
+# The stream output's counters that read m_axis_tready, which has half a
+# period, are held during global placement on the row at the height of its
+# pin on the east edge (engine_pre_global_place.tcl). On engine-29 the
+# placer had drawn them to the west strip, about 415 um from the pin, and
+# sign-off read setup -30.0 ps at SS at 8 of them (eight repeaters, 290 ps,
+# on the way). The hook orders the rows by their height alone, and the
+# first row at the pin's height is the west strip's: on engine-30 the
+# counters stood at x = 18 to 34 um on it, still in the west strip, and
+# setup missed by 5.6 ps at 3 of them. Beside the pin needs the rows
+# ordered by their distance from the pin in x as well.
+export PRE_GLOBAL_PLACE_TCL   = flow/scripts/engine_pre_global_place.tcl
+export ENGINE_PIN_REGISTERS   = m_axis_tready:u_stream_out.remaining* m_axis_tready:u_stream_out.slots*
 export POST_GLOBAL_PLACE_TCL  = flow/scripts/engine_post_global_place.tcl
 export SCAN_STITCH_TCL       ?= flow/scripts/scan_stitch.tcl
 
