@@ -192,8 +192,10 @@ that have not been carried out yet are marked as planned.
        trunk that runs east from there.
      - Run: the trial trunk (make trunk-trial, runs/clock-trunk.rst), then
        the clock report on the placed, globally routed and final engine.
-       On engine-28 the clock report fails: 638.8 ps of insertion and
-       142.4 ps of skew (runs/engine-27.rst, runs/engine-28.rst).
+       On engine-28 the clock report failed: 638.8 ps of insertion and
+       142.4 ps of skew (runs/engine-27.rst, runs/engine-28.rst). On the
+       third attempt, engine-30, it passes: 588.9 ps of insertion and
+       89.0 ps of skew (runs/engine-29.rst, runs/engine-30.rst).
    * - 15
      - At SS, with a step of 710 ps, the falling edges of groups 0 and 1 come
        about 130 ps from the rising edges of groups 3 and 4. Ten edges in a
@@ -207,8 +209,9 @@ that have not been carried out yet are marked as planned.
      - Run: the stagger spacing script on rising edges at FF and at SS, and
        the shift power analysis of the integration notes, which reports the
        falling-edge coincidences with their switching counts. On engine-28
-       SS passes (489.1 ps, and 689.2 ps from group 4 to group 0) and FF
-       fails between the top and tile 0 (221.4 ps).
+       SS passed (489.1 ps, and 689.2 ps from group 4 to group 0) and FF
+       failed between the top and tile 0 (221.4 ps). On engine-30 both
+       pass: 251.0 ps at FF between the top and tile 0, the least pair, and 521.5 ps at SS.
    * - 16
      - The size rule (LANES nearest 120,000 cells) and the decision (four
        lanes) disagreed, and the plan's reason was wrong: a tile's adders,
@@ -219,4 +222,7 @@ that have not been carried out yet are marked as planned.
        2.2 rate, and the planned sizes are the first full pass's counts.
      - Run: a breakdown of both levels by unit from synthesis, adding up to
        each level's count (runs/lanes.rst), and the count at each stage of
-       the rebuilt engine.
+       the rebuilt engine (runs/engine-29.rst and runs/engine-30.rst: the
+       top at 27,701 cells after the floorplan, 28,627 placed, 36,398 after
+       the tree, 36,566 after global routing and 37,110 at the end on
+       engine-30).

@@ -16,9 +16,10 @@ give are named where each figure is given, and the README's table of
 targets lists the layouts with their sign-off results. Two engines are
 named. engine-25 signed off on the first pass's clock tree, which the flow
 no longer builds, and most measured figures of the views, scan, BIST and
-shift power sections come from it. engine-27 and engine-28 are built by
-the current flow on the designed clock distribution of section 3, and do
-not sign off (section 9); where a figure comes from them, they are named.
+shift power sections come from it. engine-27, engine-28 and engine-30 are
+built on the designed clock distribution of section 3, engine-30 by the
+current flow, and none signs off (section 9); where a figure comes from
+them, they are named.
 
 Deliverables
 ============
@@ -398,25 +399,28 @@ README's targets table with their run.
 
 The top's registers are balanced to the tiles' registers, so a chip that
 clocks the engine sees one insertion delay for the whole block. The
-arrivals on engine-28 (make clock-report and clock-report-corners, flat,
+arrivals on engine-30 (make clock-report and clock-report-corners, flat,
 with sign-off's extraction, late arrivals with the 5% derate) are listed
-below in ps from the core_clk edge at the port. They miss the limits at SS
-(section 9).
+below in ps from the core_clk edge at the port. They meet the limits at SS.
 
-======  ===========  ==========  ==========  ====================
-Corner  Earliest     Latest      Skew        Tiles' registers
-======  ===========  ==========  ==========  ====================
-SS      496.4        638.8       142.4       539.2 to 606.1
-TT      395.6        515.6       120.0       425.1 to 472.1
-FF      329.4        450.5       121.2       359.9 to 398.5
-======  ===========  ==========  ==========  ====================
+======  ===========  ==========  ==========  ====================  ===========
+Corner  Earliest     Latest      Skew        Tiles' registers      SRAM clocks
+======  ===========  ==========  ==========  ====================  ===========
+SS      499.9        588.9       89.0        525.0 to 579.1        551.8-605.0
+TT      397.8        474.2       76.4        413.1 to 454.6        433.4-478.0
+FF      340.4        415.9       75.5        348.3 to 387.2        363.0-409.5
+======  ===========  ==========  ==========  ====================  ===========
 
-The latest register at every corner is a reduction register behind a clock
-net that the post-route ECO split (u_reduce.g_tile[2].g_entry[4]), and
-the earliest is a reduction register of the top at every corner. Port
-budgets count from the mean clock arrival at the top level's registers,
-midway between early and late, which is the reference to balance to
-(section 8.2).
+The latest register at SS is the stream output's m_axis_tlast register,
+and at TT and FF a skid register of the stream output; the earliest is a
+reduction register of
+the top at every corner. The latest SRAM clock pin, the output buffer's,
+comes after every flop at SS (605.0 ps), behind the ECO's useful skew; the
+clock report's limits count flops.
+
+Port budgets count from the mean clock arrival at the top level's
+registers, midway between early and late, which is the reference to balance
+to (section 8.2).
 
 At both levels the flow prepares the tree in flow/scripts/pre_cts.tcl. The
 SRAM clock pins leave the clock nets, so the tree builder makes no macro
@@ -1368,19 +1372,18 @@ Known limits
 The limits below bear on integration. The README lists the targets with
 their figures and runs, and what is closed and open.
 
-- The engine built by the current flow (engine-28, runs/engine-28.rst) does
-  not sign off: setup at SS misses by 59.7 ps at one BIST register, hold at
-  FF by 12.5 ps at 13 scan inputs of the reduction behind clock net splits,
-  46 pins exceed the 0.32 ns slew limit (0.397 ns the worst) and one
-  register clock pin the 60 ps clock slew limit at TT (72.9 ps). The last
-  engine that signed off, engine-25, was built on the first pass's clock
-  tree, which the flow no longer builds, and missed insertion delay and
-  skew. The tile signs off (tile-13, and tile-14 at its release bars).
-- core_clk insertion delay (638.8 ps) and skew across the hierarchy
-  (142.4 ps) are over their limits on engine-28 (section 3.3 and the
-  README): the east strip's region tree and the post-route clock net splits
-  spread the top's registers, and the same split leaves hold the stagger
-  spacing at FF to 221.4 ps between the top and tile 0.
+- The engine built by the current flow (engine-30, runs/engine-30.rst) does
+  not sign off: setup at SS misses by 5.6 ps at 3 endpoints, m_axis_tready
+  into the stream output's remaining count, whose registers stand about
+  400 um from the pin. Hold at FF is +0.6 ps. Every other sign-off class
+  passes, and the clock report and stagger spacing meet their limits
+  (section 3.3). The last engine that signed off, engine-25, was built on
+  the first pass's clock tree, which the flow no longer builds, and missed
+  insertion delay and skew. The tile signs off (tile-13, and tile-14 at its
+  release bars).
+- The netlist simulations, the chain file, the scan_en settle time, the
+  shift workload and the hand-off views were run on engine-27 and
+  engine-28, not on engine-30.
 - The top's groups are balanced with the tile's tree entered as a fixed
   169 ps of early arrival and 187 to 233 ps of late arrival from its clock
   pin (make tile-latency on tile-13). A tile hardened again needs both
@@ -1407,6 +1410,7 @@ their figures and runs, and what is closed and open.
   the mean arrival of every register it sees, the tiles' included, while
   sign-off and the chip count from the top level's registers alone
   (specification, section "Port timing reference").
-- The cell count is about 1.6 times the plan's 120,000: 4 x 47,075 tile
-  cells and 36,150 at the top on engine-28, without taps and fill.
+- The cell count is about 1.9 times the plan's 120,000: 4 x 47,075 tile
+  cells and 37,110 at the top on engine-30, without taps and fill (225,410;
+  sign-off counts 191,232 at all levels).
 - Only LANES = 4 runs in the engine bench.

@@ -107,3 +107,28 @@ removed): slack, clocks and electrical failed, their misses being open
 where the release bars allow nothing open, and every other check that had
 ended passed, routing and lvs among them; DRC and the mutants had not
 ended when this record was written, and their result is not known here.
+
+Second release run (stopped)
+============================
+
+A second release run started at 22:11 UTC on 2026-12-25 from a fresh clone
+of main at commit 9a82928 with an empty build folder (``make signoff
+SIGNOFF_FLAGS=--record NUM_CORES=8``), beside engine-29's build. The clone
+was brought to commit 9ce6b58 before its engine step began; the commits
+between them changed only the engine's flow, which the tile does not read.
+
+=====================  ==========  =======  ========================================
+Step                   Result      Length   Figures
+=====================  ==========  =======  ========================================
+tile                   pass        3,438 s  final netlist equal to tile-14's (MD5)
+abstract-tile          pass        67 s
+signoff-tile           PASS        1,247 s  SIGNOFF PASS, 28 checks; the 20 figures
+                                            written with --record equal tile-14's
+signoff-tile-shift     pass        480 s
+engine                 stopped     --       in its detailed route, about 00:05 UTC
+=====================  ==========  =======  ========================================
+
+The engine step was stopped once sign-off on engine-29's first ECO form had
+failed (runs/engine-29.rst): the run would have rebuilt that form, which
+the flow no longer has, and its cores were needed for the second form and
+engine-30. No release was named.

@@ -42,3 +42,6 @@ engine-26,2026-12-25,9e47f69,engine,designed clock distribution (trunks; multipl
 tile-14,2026-12-25,865a4f5,tile,rebuilt from an empty build by make engine and make signoff (release run); GDS and whole sign-off (PASS: 28 passed; every figure equal to tile-13's); --release PASS (29 passed),47075,55.38,3.0,,10.4,0,0,21291
 engine-27,2026-12-25,865a4f5,engine,designed clock distribution (line in the west strip; tap trunks; M8 and M9 pins) rebuilt from an empty build by make signoff; one ECO pass; clock trim; GDS and whole sign-off (FAIL: 23 passed; routing drc lvs from the trim's extracted database; slack clocks electrical),36150,,-59.7,,-12.5,0,0,121761
 engine-28,2026-12-25,3a0e1d6,engine,engine-27's ECO database finished again with the clock trim in two sessions; GDS and whole sign-off (FAIL as run: slack clocks electrical open; routing drc lvs failed only on engine-27's pending rows),36150,,-59.7,,-12.5,0,0,121761
+engine-29a,2026-12-26,9ce6b58,engine,third attempt at the designed distribution (failure flags beside their compare trees; leaf buffers moved and one round of leaf splits after the tree; no gate on a delay cell's net; 20% slew margin at global route); first ECO form with a branch balance; clock trim; GDS and whole sign-off (FAIL: slack and clocks; setup -39.7 ps from m_axis_tready; port register skew 66.3 ps at m_axis_tlast),,,-39.7,,,0,0,121761
+engine-29,2026-12-26,a3b5a7a,engine,engine-29a's route with the ECO's second form (no branch balance; useful skew under the latest register); clock trim; GDS and whole sign-off (FAIL: slack; setup -30.0 ps at SS at 8 endpoints from m_axis_tready); clock report 603.8 ps and 130.9 ps,37281,79.81,-30.0,,2.5,0,0,121761
+engine-30,2026-12-26,a8c10f2,engine,engine-29's flow with the stream output's counters held on the m_axis_tready pin's row (at its west end) during global placement; ECO second form; clock trim (17 swaps); GDS and whole sign-off (FAIL: slack; setup -5.6 ps at SS at 3 endpoints from m_axis_tready); clock report 588.9 ps and 89.0 ps; stagger 251.0 ps at FF,37110,79.80,-5.6,,0.6,0,0,121761

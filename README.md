@@ -14,30 +14,30 @@ staggered shift clocks.
 ![sge_engine clock distribution](runs/sge_engine_clock.png)
 
 The picture (make clock-picture) shows the routed engine's clock
-distribution on engine-28: the trunks from the southwest corner up the west
+distribution on engine-30: the trunks from the southwest corner up the west
 strip and along the spine, the multiplexers and the stagger line where the
 trunks reach the spine, and the region trees below them.
 
 ## Status
 
 The tile signs off. tile-14, the tile rebuilt by `make signoff` from an
-empty build on a new machine (commit 865a4f5), is SIGNOFF PASS with 28
-checks passed and every figure equal to tile-13's, and its release bars
-pass (`signoff run signoff/sge_tile.toml --release`: SIGNOFF PASS, 29
-checks).
+empty build (commit 865a4f5), is SIGNOFF PASS with 28 checks and every
+figure equal to tile-13's, and its release bars pass (`signoff run
+signoff/sge_tile.toml --release`: SIGNOFF PASS, 29 checks). A second
+rebuild from an empty build (commit 9a82928) gave the same final netlist and
+SIGNOFF PASS again (runs/release-1.0.rst).
 
-The engine does not sign off. engine-28 (commit 3a0e1d6) is the current
-flow's engine: the designed top clock distribution, one post-route ECO
-pass and the clock trim. Its sign-off misses slack (setup -59.7 ps at SS at
-one endpoint, hold -12.5 ps at FF at 13), electrical (46 slew pins up to
-0.397 ns) and clocks (one clock pin at 72.9 ps at TT), each in
-signoff/pending, and its own clock report and stagger spacing at FF fail
-(runs/engine-28.rst). Its sign-off run read SIGNOFF FAIL: the three misses
-were open, and routing, drc and lvs failed only on pending rows kept from
-engine-27, whose checks now passed; those rows are removed. The release run rebuilt both levels
-from an empty build (runs/release-1.0.rst); its engine, engine-27, also
-carried router faults from the clock trim, which were fixed for engine-28.
-Release 1.0 has not been named.
+The engine does not sign off, by one class. engine-30 (commit a8c10f2) is
+the current flow's engine: the designed top clock distribution in its third
+attempt, one post-route ECO pass and the clock trim. Its sign-off fails
+slack only: setup at SS misses by 5.6 ps at 3 endpoints, m_axis_tready into
+the stream output's remaining count (signoff/pending). Hold, clocks,
+electrical, routing, DRC and LVS pass. Its own clock report (insertion
+delay 588.9 ps, skew 89.0 ps), stagger spacing at FF and SS and the other
+checks on the final layout pass, all but flat timing, which misses setup
+on the same paths (runs/engine-30.rst). engine-29, the same flow without
+the counters' placement hook, missed setup by 30.0 ps and the clock report
+(runs/engine-29.rst). Release 1.0 has not been named.
 
 The last engine that signed off, engine-25 (SIGNOFF PASS, commit f93cf36),
 was built on the first pass's clock tree, which the flow no longer builds,
@@ -47,39 +47,42 @@ and missed insertion delay (864.1 ps) and skew (231.3 ps)
 ### Targets
 
 Figures at SS (0.63 V, 100 C, 5% derate) unless a corner is named, from
-the run named in each row: engine-28 at commit 3a0e1d6, tile-14 and
-engine-27 at 865a4f5. runs/runs.csv and runs/signoff.csv hold the runs'
-figures, and runs/ a record of each run.
+the run named in each row: engine-30 at commit a8c10f2, tile-14 at 865a4f5,
+engine-27 and engine-28 at 865a4f5 and 3a0e1d6. runs/runs.csv and
+runs/signoff.csv hold the runs' figures, and runs/ a record of each run.
+The netlist simulations, chain file, scan_en settle time and shift
+workload were not run again on engine-30; their rows name the engine they
+ran on.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Scatter rate, slowest tile | at least 2.2 nonzeros per cycle | 2.273 | bench workload, engine-28 sign-off, 3a0e1d6 |
-| Job-to-job rate | reported only | 0.930 nonzeros per cycle | bench workload, engine-28 sign-off, 3a0e1d6 |
-| Testbench and coverage | every run passes; 90% lines and branches | every run passes; coverage check passes at both levels | engine-28 (3a0e1d6) and tile-14 (865a4f5) sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control | engine 27 of 30 and 19 of 20, tile 28 of 30 and 15 of 20 | engine-28 (3a0e1d6) and tile-14 (865a4f5) sign-off |
+| Scatter rate, slowest tile | at least 2.2 nonzeros per cycle | 2.273 | bench workload, engine-30 sign-off, a8c10f2 |
+| Job-to-job rate | reported only | 0.930 nonzeros per cycle | bench workload, engine-30 sign-off, a8c10f2 |
+| Testbench and coverage | every run passes; 90% lines and branches | every run passes; coverage check passes at both levels | engine-30 (a8c10f2) and tile-14 (865a4f5) sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control | engine 27 of 30 and 19 of 20, tile 28 of 30 and 15 of 20 | engine-30 (a8c10f2) and tile-14 (865a4f5) sign-off |
 | Tile sign-off, whole run | every check passes | SIGNOFF PASS, 28 checks | tile-14, 865a4f5 (equal to tile-13) |
 | Tile slack, four modes | not negative | setup +3.0 ps at SS, hold +10.4 ps at FF | tile-14 sign-off |
 | Tile clocks | sign-off's clock checks | latency 202.6 ps, skew 41.4 ps, clock slew 44.0 ps at TT | tile-14 sign-off |
 | Tile IR drop | 3% at 1.25 times each workload | 0.227% functional (88.7 mW), 0.066% shift (25.0 mW) | tile-14 sign-off and shift run |
-| Engine sign-off, whole run | every check passes | SIGNOFF FAIL, 23 passed; slack, clocks and electrical open; routing, drc and lvs failed only on stale pending rows (removed) | engine-28, 3a0e1d6 |
-| Engine setup slack | not negative | -59.7 ps in func and mbist (one BIST endpoint) | engine-28 sign-off |
-| Engine hold slack | not negative, SS and FF | -12.5 ps at FF in every mode (13 endpoints) | engine-28 sign-off |
-| Engine clock slew at TT | at most 60 ps | 72.9 ps at one pin | engine-28 sign-off |
-| Engine slew | 0.32 ns | 0.397 ns at SS, 46 pins over | engine-28 sign-off |
-| Engine port register skew | 5% of the period (55.6 ps) | 53.5 ps | engine-28 sign-off |
-| Engine gate simulation | every run on both netlists | 24 of 24 | engine-28 sign-off |
-| Engine DRC, LVS, routing | pass | pass (DRC deck on 256 of 1,276 windows); engine-27 failed all three from the clock trim's database | engine-28 sign-off |
-| Engine IR drop | 3% at 1.25 times each workload | 1.487% functional (378.3 mW), 0.729% shift (114.6 mW) | engine-28 sign-off and shift run |
-| core_clk insertion delay | at most 595 ps | 638.8 ps at a reduction register behind the ECO's clock splits; the tiles' latest registers at 584.6 to 606.1 ps | clock-report, engine-28 |
-| Skew across the hierarchy | at most 100 ps | 142.4 ps (496.4 to 638.8 ps) | clock-report, engine-28 |
-| Stagger spacing, rising edges | at least 250 ps, FF and SS, group 4 to group 0 included | FF 221.4 ps between the top and tile 0 (the reduction's split leaves), 280.2 to 299.7 ps between the tiles; SS 489.1 ps at the least, 689.2 ps from group 4 to group 0 | stagger-spacing, stagger-spacing-ss, engine-28 |
-| Flat timing, four modes, SS and FF | not negative | setup -59.7 ps at SS in func and mbist (9 endpoints); hold -12.5 ps at FF in every mode (13 endpoints); shift and capture at SS pass (shift setup +181.1 ps) | flat-timing, engine-28 |
-| SLVT share | at most 28% a level | tile 5.93%, top 6.65% | check-vt, engine-28 and tile-14 |
-| Chain shift and four-state reset on the final netlists | pass | pass at FF and SS, 16 chains; reset pass | make netsim, engine-27 (the same netlist file as engine-28) |
-| Chain file against the scan description and netlist trace | no difference | 30,152 elements agree | scan-chains-compare, engine-28 |
-| scan_en settle at SS and FF | reported | 823.4 and 555.3 ps | scan-enable-settle, engine-28 |
-| Scan chains | 16, lengths within 5% | 1,880 or 1,881 flops | scan-chains, engine-28 |
-| Cell count | about 120,000 | 191,232 at all levels as sign-off counts them; 36,150 at the top placed (4,941 hold buffers), 47,075 a tile | engine-28 and tile-14 |
+| Engine sign-off, whole run | every check passes | SIGNOFF FAIL: slack open (setup), every other class passes | engine-30, a8c10f2 |
+| Engine setup slack | not negative | -5.6 ps in func and mbist, 3 endpoints from m_axis_tready | engine-30 sign-off |
+| Engine hold slack | not negative, SS and FF | +0.6 ps at FF (every mode passes) | engine-30 sign-off |
+| Engine clock slew at TT | at most 60 ps | 55.4 ps | engine-30 sign-off |
+| Engine slew | 0.32 ns | passes | engine-30 sign-off |
+| Engine port register skew | 5% of the period (55.6 ps) | 38.3 ps | engine-30 sign-off |
+| Engine gate simulation | every run on both netlists | 24 of 24 | engine-30 sign-off |
+| Engine DRC, LVS, routing | pass | pass (DRC deck on 256 of 1,276 windows) | engine-30 sign-off |
+| Engine IR drop | 3% at 1.25 times each workload | 1.811% functional (378.6 mW); 0.729% shift (114.6 mW) on engine-28 | engine-30 sign-off; shift run on engine-28 |
+| core_clk insertion delay | at most 595 ps | 588.9 ps at u_stream_out.m_axis_tlast; the tiles' latest registers at 570.4 to 579.1 ps; the output buffer's macro clock pin at 605.0 ps, behind the ECO's useful skew (the limit counts flops) | clock-report, engine-30 |
+| Skew across the hierarchy | at most 100 ps | 89.0 ps (499.9 to 588.9 ps) | clock-report, engine-30 |
+| Stagger spacing, rising edges | at least 250 ps, FF and SS, group 4 to group 0 included | FF 251.0 ps between the top and tile 0, 280.5 to 304.9 ps between the tiles, 2,186.6 ps from group 4 to group 0; SS 521.5 ps at the least | stagger-spacing, stagger-spacing-ss, engine-30 |
+| Flat timing, four modes, SS and FF | not negative | setup -11.9 ps at SS in func and mbist (6 endpoints, all from m_axis_tready); hold +0.6 ps at FF; shift and capture pass at SS and FF | flat-timing, engine-30 |
+| SLVT share | at most 28% a level | tile 5.93%, top 6.40% | check-vt, engine-30 and tile-14 |
+| Chain shift and four-state reset on the final netlists | pass | pass at FF and SS, 16 chains; reset pass | make netsim, engine-27 (not run on engine-30) |
+| Chain file against the scan description and netlist trace | no difference | 30,152 elements agree | scan-chains-compare, engine-28 (not run on engine-30) |
+| scan_en settle at SS and FF | reported | 823.4 and 555.3 ps | scan-enable-settle, engine-28 (not run on engine-30) |
+| Scan chains | 16, lengths within 5% | 1,880 or 1,881 flops | scan-chains, engine-30 |
+| Cell count | about 120,000 | 37,110 at the top without taps and fill (5,860 hold buffers), 47,075 a tile, 225,410 in all; 191,232 as sign-off counts all levels | engine-30 and tile-14 |
 | SRAM macros | 47 | 47 | design |
 
 ### What is closed and what is open
@@ -90,39 +93,31 @@ one later change (f78e54f, a crossings failure); the testbench, its mutants
 and coverage, in CI; constraints for the four modes at both levels; scan
 insertion and stitching; the tile through GDS and its whole sign-off in
 function and shift; the designed top clock distribution (trunks, taps,
-regions and balancing, specification section "Clock distribution"); the
-project's checks, each with a planted-fault input (the engine's timing,
-clock and stagger cases have still not been seen to pass on a real engine,
-since the engine misses them); the hand-off views (make handoff) and the
-script that compares the Liberty with flat timing (make handoff-check); the
-chain file, scan_en settle time and shift power analysis; `make signoff`.
+regions and balancing, specification section "Clock distribution"), whose
+insertion delay, skew across the hierarchy and stagger spacing meet their
+limits on engine-30; the project's checks, each with a planted-fault input;
+the hand-off views (make handoff) and the script that compares the Liberty
+with flat timing (make handoff-check); the chain file, scan_en settle time
+and shift power analysis; `make signoff`.
 
-Open, the first four in signoff/pending with their figures:
+Open, each in signoff/pending with its figure:
 
-- engine sign-off on engine-28: setup -59.7 ps at SS at one BIST register
-  (u_bist.u_march.bist_expect to u_output_buffer.u_ram.bist_fail, 1.08 ns
-  of data path across the die from the west strip to the east strip),
-  hold -12.5 ps at FF at 13 reduction scan inputs behind clock net splits,
-  46 slew pins over 0.32 ns, and one clock pin at 72.9 ps against 60 ps at
-  TT;
-- insertion delay (638.8 ps) and skew across the hierarchy (142.4 ps), and
-  the stagger spacing at FF between the top and tile 0 (221.4 ps): the
-  east strip's region tree spreads 75 ps on the extraction, and the ECO's
-  clock net splits add a buffer level below the reduction's and the stream
-  output's gates after the branches were balanced. Two attempts on the
-  designed distribution so far (engine-26, engine-27/28); the next is to
-  give those gates' trees smaller leaf nets at the tree stage, so that no
-  split is needed after the route, and to cut the east strip into two
-  regions;
-- flat timing, with the same two misses as sign-off (setup at SS at 9
-  endpoints, hold at FF at 13);
+- the engine's setup at SS, -5.6 ps at 3 endpoints from m_axis_tready into
+  the stream output's remaining count on engine-30. The placement hook that
+  holds those counters beside the pin orders the rows by height alone and
+  put them at the west end of the pin's row, about 400 um from the pin; the
+  fix is to order the rows by their distance from the pin in x as well;
+- flat timing, which misses on the same paths (setup -11.9 ps at SS at 6 endpoints, from flat timing's port reference);
 - the engine's Liberty against flat timing at the ports (make handoff-check
-  on engine-28): every setup, hold and late arc agrees within 10 ps at SS
-  and FF (6.7 ps the worst), but the views carry one clock-to-output arc,
-  the late one, so the early clock-to-output that the chip's hold sees is
-  17.9 to 71.6 ps earlier flat than the view gives at SS (9.5 to 37.2 ps
-  at FF);
-- the cell count, about 1.6 times the plan's 120,000 (the tile's 38 FP32
+  on engine-28; the views were not written again on engine-30): every
+  setup, hold and late arc agrees within 10 ps, but the views carry one
+  clock-to-output arc, the late one, so the early clock-to-output that the
+  chip's hold sees is 17.9 to 71.6 ps earlier flat than the view gives at
+  SS (9.5 to 37.2 ps at FF);
+- the netlist simulations, chain file, scan_en settle time, shift workload
+  and hand-off views on engine-30's layout, which were run on engine-27 and
+  engine-28 only;
+- the cell count, about 1.9 times the plan's 120,000 (1.6 as sign-off counts; the tile's 38 FP32
   adders and the hold buffers; runs/lanes.rst);
 - release 1.0.
 
@@ -130,26 +125,29 @@ Open, the first four in signoff/pending with their figures:
 
 Found by runs, probes or reasoning.
 
-- The post-route ECO's clock net splits fix the clock slew of the
-  reduction's wide gated leaf nets (163.5 ps at TT on 158 pins on
-  engine-26), but add a buffer level below those gates after the branches
-  were balanced: on engine-27 spine3's latest register moved from 601.5 to
-  651.2 ps and the east strip's from 563.3 to 605.3 ps. The gates' trees
-  need smaller leaf nets from the tree builder instead.
-- The ECO's useful skew put 19 delay cells on 14 leaf nets of the west and
-  east strips at setup misses, and moved the west strip's latest register
-  from 552.3 to 595.0 ps; the clock trim does not count against them.
-- The east strip's region tree (1,120 sinks) spreads 75 ps on the
-  extraction against 41 ps on the global route's estimate; the clock trim
-  can only slow its root and upper buffers, which are LVT already.
-- The clock trim of the release run wrote the database of its extracting
-  session, and engine-27's final layout carried router faults over the
-  whole top (runs/engine-27.rst). The trim now measures and applies in two
-  sessions; any other script that writes a database after extraction would
-  do the same.
-- The tile clock pins arrive about 90 ps later than the budget's 310 ps
-  (378 to 394 ps at global route), so every region is balanced up to
-  about 630 ps and the insertion target leaves no room.
+- Setup at SS from m_axis_tready is the one sign-off miss (above). Hold at
+  FF is +0.6 ps on engine-30, positive but under the 5 ps that the flow's
+  repair aims for (HOLD_SLACK_MARGIN 12 ps at the tree, 10 ps in the ECO).
+- The east strip's region tree (1,120 sinks) reads about 50 ps earlier on
+  the route's extraction than on the global route's estimate; the clock
+  trim makes up for it with Vt swaps of the east strip's root and upper
+  buffers and of the latest branches' delay cells (17 swaps on engine-30),
+  and has no cell left when the latest and the earliest register are in
+  the same branch (engine-29: skew 130.9 ps).
+- The ECO's useful skew delays SRAM clock pins too, bounded by the latest
+  register's arrival at the time of the pass: on engine-30 the output
+  buffer's macro clock pin came at 605.0 ps at SS, later than every flop
+  (588.9 ps), and the clock report's insertion limit counts flops only.
+- The ECO's clock pin buffers, at register clock pins over 62 ps of slew at
+  SS, put those registers one buffer after their leaf: on engine-29 the
+  latest register and the stagger pair 0-1 both came from one of them.
+- Leaf splits after the tree put a buffer level on some of a gate's leaves
+  and not others; the reduction's gates in tile 2's column, whose registers
+  stand along the spine and in the east strip, spread their registers the
+  most.
+- The branches are balanced on placement estimates with the tile's tree
+  entered as fixed figures (169 ps early mean, 187 to 233 ps late span from
+  its clock pin, tile-13); a tile hardened again needs them measured again.
 - The Liberty views carry late clock-to-output arcs only, so a chip timed
   with them sees the engine's outputs change later than they do (make
   handoff-check on engine-28).
@@ -167,10 +165,7 @@ Found by runs, probes or reasoning.
   round-robin pointer, which changes only the grant order that the
   interface leaves free.
 - scan_en needs about one core_clk period to settle at SS (823 ps on
-  engine-27), so the tester stretches the shift cycle in which it changes.
-- The tile's tree is entered at the top as fixed figures (169 ps early mean,
-  187 to 233 ps late span from its clock pin, tile-13); a tile hardened
-  again needs them measured again.
+  engine-28), so the tester stretches the shift cycle in which it changes.
 - The top waits a fixed 8 cycles after a BIST start and 15 after a reset or
   BIST before reading tile status; both rest on the tile's port latency.
 - The reduction writes the output buffer's data register while the macro
@@ -209,7 +204,8 @@ its coverage check at both levels, the tile's flow through global placement
 with the placement checks, `signoff --early` at both levels and the floorplan
 and scan target check. The benches run beside the flow steps; at da768e7 CI
 took 16 minutes (the flow steps 967 s, the benches, mutants and coverage
-740 s) beside a sign-off run on the same machine.
+740 s) beside a sign-off run, and at a3b5a7a 31 minutes beside two engine
+builds and a sign-off run (place-tile 1,055 s, bench-engine 706 s).
 
 `make signoff` rebuilds both levels from the committed files to GDS, the
 engine's post-route ECO and clock trim included, and then runs sign-off at
@@ -232,8 +228,9 @@ products go to build/, which may be a link to a cache folder.
 | make handoff, handoff-check | The hand-off views with their manifest; the engine's Liberty against flat timing at the ports |
 | make synth-units, unit-cells | Cells by unit from hierarchical synthesis of both levels (runs/lanes.rst) |
 
-On this machine (15 cores, 8 threads a run) the tile took 80 minutes from
-synthesis to its views beside a CI run, and the engine 97 more to GDS, half of it in
-detailed routing and a quarter in the post-route ECO; the tile's sign-off
-took 30 minutes and the engine's 50 (the release run, runs/release-1.0.rst).
-
+On this machine (15 cores, 8 threads a run) the tile took 57 to 80 minutes
+from synthesis to its views (runs/release-1.0.rst), and the engine about 90
+more to GDS from its floorplan on engine-30: placement 7 minutes, the tree
+4, global routing 4, detailed routing 42, the post-route ECO 26 and the
+finish 5; the tile's sign-off took 21 to 30 minutes and the engine's 40 to
+50.
