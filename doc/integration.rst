@@ -1381,9 +1381,11 @@ their figures and runs, and what is closed and open.
   the first pass's clock tree, which the flow no longer builds, and missed
   insertion delay and skew. The tile signs off (tile-13, and tile-14 at its
   release bars).
-- The netlist simulations, the chain file, the scan_en settle time, the
-  shift workload and the hand-off views were run on engine-27 and
-  engine-28, not on engine-30.
+- The netlist simulations, the chain file, the shift power analysis and
+  the hand-off views were run on engine-27 and engine-28, not on
+  engine-30. On engine-30 scan_en settled in 824.3 ps at SS and 575.7 ps
+  at FF (make scan-enable-settle), and the shift workload's sign-off gave
+  0.771% of IR drop at 114.6 mW.
 - The top's groups are balanced with the tile's tree entered as a fixed
   169 ps of early arrival and 187 to 233 ps of late arrival from its clock
   pin (make tile-latency on tile-13). A tile hardened again needs both

@@ -40,11 +40,12 @@ A first trial split leaf nets in two rounds without moving leaf buffers:
 88 buffers, and the reduction's gates in tile 2's column spread their
 registers over about 90 ps on the estimate (make clock-estimate at 4_cts:
 insertion 633.1 ps, skew 104.5 ps). It was stopped at global routing. The
-run kept moved 13 leaf buffers (up to 79.9 um) and split 15 leaf nets once
-(30 buffers), all of them in the reduction's gates of tile 2's column: the
-moves did not bring those nets under 65 ps on the estimate, whose slews
-come from the upper nets of those gates' trees, which reach from the spine
-to the east strip.
+run kept moved 13 leaf buffers (up to 79.9 um: 8 of the reduction's gates
+in tile 2's column, 3 of tile 1's and 2 of the west strip's region) and
+split 15 leaf nets once (30 buffers), all in the reduction's gates of tile
+2's column. The moves did not bring those 15 nets under 65 ps on the
+estimate; the upper nets of those gates' trees, which feed the leaf
+buffers, reach from the spine to the east strip (not measured further).
 
 The branches' first balancing targeted 482.8 ps (early mean at SS, on the
 estimate; 482.5 ps on engine-27). The gates' moves then lowered the second

@@ -90,8 +90,11 @@ A first run of these checks, started while the tile's sign-off results
 were missing from this build folder, read the tiles from the flow's
 extraction and gave the same clock report and stagger figures.
 
-The netlist simulations, the chain file, the scan_en settle time, the
-shift workload and the hand-off views were not run on engine-30.
+make scan-enable-settle read 824.3 ps at SS and 575.7 ps at FF (the
+latest scan flop SE pin; the clock gates' SE pins 756.0 and 480.6 ps), and
+the shift workload's sign-off (make signoff-engine-shift) gave 0.771% of
+IR drop at 114.6 mW. The netlist simulations, the chain file, the shift
+power analysis and the hand-off views were not run on engine-30.
 
 The whole sign-off ran twice. The first run, in a build folder that held
 no sign-off of the tile, also failed levels (no run of the tile's own had

@@ -50,9 +50,8 @@ Figures at SS (0.63 V, 100 C, 5% derate) unless a corner is named, from
 the run named in each row: engine-30 at commit a8c10f2, tile-14 at 865a4f5,
 engine-27 and engine-28 at 865a4f5 and 3a0e1d6. runs/runs.csv and
 runs/signoff.csv hold the runs' figures, and runs/ a record of each run.
-The netlist simulations, chain file, scan_en settle time and shift
-workload were not run again on engine-30; their rows name the engine they
-ran on.
+The netlist simulations and the chain file were not run again on
+engine-30; their rows name the engine they ran on.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -72,7 +71,7 @@ ran on.
 | Engine port register skew | 5% of the period (55.6 ps) | 38.3 ps | engine-30 sign-off |
 | Engine gate simulation | every run on both netlists | 24 of 24 | engine-30 sign-off |
 | Engine DRC, LVS, routing | pass | pass (DRC deck on 256 of 1,276 windows) | engine-30 sign-off |
-| Engine IR drop | 3% at 1.25 times each workload | 1.811% functional (378.6 mW); 0.729% shift (114.6 mW) on engine-28 | engine-30 sign-off; shift run on engine-28 |
+| Engine IR drop | 3% at 1.25 times each workload | 1.811% functional (378.6 mW), 0.771% shift (114.6 mW) | engine-30 sign-off and shift run |
 | core_clk insertion delay | at most 595 ps | 588.9 ps at u_stream_out.m_axis_tlast; the tiles' latest registers at 570.4 to 579.1 ps; the output buffer's macro clock pin at 605.0 ps, behind the ECO's useful skew (the limit counts flops) | clock-report, engine-30 |
 | Skew across the hierarchy | at most 100 ps | 89.0 ps (499.9 to 588.9 ps) | clock-report, engine-30 |
 | Stagger spacing, rising edges | at least 250 ps, FF and SS, group 4 to group 0 included | FF 251.0 ps between the top and tile 0, 280.5 to 304.9 ps between the tiles, 2,186.6 ps from group 4 to group 0; SS 521.5 ps at the least | stagger-spacing, stagger-spacing-ss, engine-30 |
@@ -80,7 +79,7 @@ ran on.
 | SLVT share | at most 28% a level | tile 5.93%, top 6.40% | check-vt, engine-30 and tile-14 |
 | Chain shift and four-state reset on the final netlists | pass | pass at FF and SS, 16 chains; reset pass | make netsim, engine-27 (not run on engine-30) |
 | Chain file against the scan description and netlist trace | no difference | 30,152 elements agree | scan-chains-compare, engine-28 (not run on engine-30) |
-| scan_en settle at SS and FF | reported | 823.4 and 555.3 ps | scan-enable-settle, engine-28 (not run on engine-30) |
+| scan_en settle at SS and FF | reported | 824.3 and 575.7 ps | scan-enable-settle, engine-30 |
 | Scan chains | 16, lengths within 5% | 1,880 or 1,881 flops | scan-chains, engine-30 |
 | Cell count | about 120,000 | 37,110 at the top without taps and fill (5,860 hold buffers), 47,075 a tile, 225,410 in all; 191,232 as sign-off counts all levels | engine-30 and tile-14 |
 | SRAM macros | 47 | 47 | design |
@@ -114,9 +113,9 @@ Open, each in signoff/pending with its figure:
   clock-to-output arc, the late one, so the early clock-to-output that the
   chip's hold sees is 17.9 to 71.6 ps earlier flat than the view gives at
   SS (9.5 to 37.2 ps at FF);
-- the netlist simulations, chain file, scan_en settle time, shift workload
-  and hand-off views on engine-30's layout, which were run on engine-27 and
-  engine-28 only;
+- the netlist simulations, chain file, shift power analysis and hand-off
+  views on engine-30's layout, which were run on engine-27 and engine-28
+  only;
 - the cell count, about 1.9 times the plan's 120,000 (1.6 as sign-off counts; the tile's 38 FP32
   adders and the hold buffers; runs/lanes.rst);
 - release 1.0.
@@ -164,8 +163,8 @@ Found by runs, probes or reasoning.
   m_axis_tdata only while m_axis_tvalid is low, and a bit of tile 0's
   round-robin pointer, which changes only the grant order that the
   interface leaves free.
-- scan_en needs about one core_clk period to settle at SS (823 ps on
-  engine-28), so the tester stretches the shift cycle in which it changes.
+- scan_en needs about one core_clk period to settle at SS (824.3 ps on
+  engine-30), so the tester stretches the shift cycle in which it changes.
 - The top waits a fixed 8 cycles after a BIST start and 15 after a reset or
   BIST before reading tile status; both rest on the tile's port latency.
 - The reduction writes the output buffer's data register while the macro
