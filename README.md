@@ -99,14 +99,15 @@ the hand-off views (make handoff) and the script that compares the Liberty
 with flat timing (make handoff-check); the chain file, scan_en settle time
 and shift power analysis; `make signoff`.
 
-Open, each in signoff/pending with its figure:
+Open, the first three in signoff/pending with their figures:
 
 - the engine's setup at SS, -5.6 ps at 3 endpoints from m_axis_tready into
   the stream output's remaining count on engine-30. The placement hook that
   holds those counters beside the pin orders the rows by height alone and
   put them at the west end of the pin's row, about 400 um from the pin; the
   fix is to order the rows by their distance from the pin in x as well;
-- flat timing, which misses on the same paths (setup -11.9 ps at SS at 6 endpoints, from flat timing's port reference);
+- flat timing, which misses on the same paths (setup -11.9 ps at SS at 6
+  endpoints, from flat timing's port reference);
 - the engine's Liberty against flat timing at the ports (make handoff-check
   on engine-28; the views were not written again on engine-30): every
   setup, hold and late arc agrees within 10 ps, but the views carry one
@@ -116,8 +117,8 @@ Open, each in signoff/pending with its figure:
 - the netlist simulations, chain file, shift power analysis and hand-off
   views on engine-30's layout, which were run on engine-27 and engine-28
   only;
-- the cell count, about 1.9 times the plan's 120,000 (1.6 as sign-off counts; the tile's 38 FP32
-  adders and the hold buffers; runs/lanes.rst);
+- the cell count, about 1.9 times the plan's 120,000 (1.6 as sign-off
+  counts; the tile's 38 FP32 adders and the hold buffers; runs/lanes.rst);
 - release 1.0.
 
 ## Known weaknesses
@@ -131,8 +132,8 @@ Found by runs, probes or reasoning.
   the route's extraction than on the global route's estimate; the clock
   trim makes up for it with Vt swaps of the east strip's root and upper
   buffers and of the latest branches' delay cells (17 swaps on engine-30),
-  and has no cell left when the latest and the earliest register are in
-  the same branch (engine-29: skew 130.9 ps).
+  but when the latest and the earliest register are in one branch it
+  speeds or slows that branch as a whole (engine-29: skew 130.9 ps).
 - The ECO's useful skew delays SRAM clock pins too, bounded by the latest
   register's arrival at the time of the pass: on engine-30 the output
   buffer's macro clock pin came at 605.0 ps at SS, later than every flop
