@@ -126,7 +126,7 @@ u_stream_out.m_axis_tlast, 66.3 ps after the port registers' mean at SS
 pin buffer. The branch balance was taken out of the ECO.
 
 Post-route ECO, second form (commit a3b5a7a)
-===========================================
+============================================
 
 The second form is the first without the branch balance, and its useful
 skew at setup misses keeps a register under the latest register's arrival

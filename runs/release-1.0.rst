@@ -20,24 +20,24 @@ touched no stage's inputs (the tile's stages were up to date by their
 digests, and the engine's results were removed, so that the engine was built
 wholly by make signoff). The tile's build ran beside a CI run.
 
-=====================  ==========  ======  =========================================
-Step                   Result      Length  Figures
-=====================  ==========  ======  =========================================
-tile, abstract-tile    pass        80 min  built before make signoff took over
-signoff-tile           PASS        1,800 s SIGNOFF PASS, 28 checks; every figure
-                                           equal to tile-13's (tile-14)
-signoff-tile-shift     pass        549 s   IR drop 0.066%, 25.0 mW
-engine                 pass        5,842 s engine-27, runs/engine-27.rst
-signoff-engine         FAIL        3,014 s SIGNOFF FAIL, 23 passed; routing, drc,
-                                           lvs, slack, clocks and electrical failed
-signoff-engine-shift   pass        428 s   IR drop 0.729%, 114.6 mW
-netsim                 pass        1,444 s chain shift at FF and SS, reset run
-scan-chains-compare    FAIL        13 s    no scan description of the final
-                                           databases on a clean build
-scan-enable-settle     pass        440 s   823.4 ps at SS, 555.3 ps at FF
-checks-final           stopped     --      when the layout fault was found
-shift-power            stopped     --      when the layout fault was found
-=====================  ==========  ======  =========================================
+=====================  ==========  ========  =========================================
+Step                   Result      Length    Figures
+=====================  ==========  ========  =========================================
+tile, abstract-tile    pass        80 min    built before make signoff took over
+signoff-tile           PASS        1,800 s   SIGNOFF PASS, 28 checks; every figure
+                                             equal to tile-13's (tile-14)
+signoff-tile-shift     pass        549 s     IR drop 0.066%, 25.0 mW
+engine                 pass        5,842 s   engine-27, runs/engine-27.rst
+signoff-engine         FAIL        3,014 s   SIGNOFF FAIL, 23 passed; routing, drc,
+                                             lvs, slack, clocks and electrical failed
+signoff-engine-shift   pass        428 s     IR drop 0.729%, 114.6 mW
+netsim                 pass        1,444 s   chain shift at FF and SS, reset run
+scan-chains-compare    FAIL        13 s      no scan description of the final
+                                             databases on a clean build
+scan-enable-settle     pass        440 s     823.4 ps at SS, 555.3 ps at FF
+checks-final           stopped     --        when the layout fault was found
+shift-power            stopped     --        when the layout fault was found
+=====================  ==========  ========  =========================================
 
 Faults found and fixed
 ======================
