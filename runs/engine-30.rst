@@ -3,16 +3,16 @@ engine-30: the stream output's counters held beside m_axis_tready
 =====================================================================
 
 engine-30 is engine-29's flow (commit a3b5a7a) with the stream output's
-counters that read m_axis_tready held beside its pin on the east edge
+counters that read m_axis_tready held on the row at its pin's height
 during global placement (engine_pre_global_place.tcl, ENGINE_PIN_REGISTERS
 = m_axis_tready:u_stream_out.remaining* m_axis_tready:u_stream_out.slots*),
 built from the floorplan on in a build folder of its own at 8 threads,
 from a worktree at a3b5a7a with the change that commit a8c10f2 then made
 (a8c10f2 words the config's comment differently; comment lines are not part
-of a stage's digest). On
-engine-29 the placer had drawn those counters to the west strip, 415 um
-from the pin, and sign-off read setup -39.7 ps at SS at 14 of them
-(eight repeaters, 290 ps, between the pin and the counter's logic).
+of a stage's digest). On engine-29 the placer had drawn those counters to
+the west strip, about 415 um from the pin, and sign-off read setup
+-30.0 ps at SS at 8 of them (-39.7 ps at 14 with the ECO's first form),
+with eight repeaters, 290 ps, between the pin and the counters' logic.
 engine-15's trial of the same hook, on the tree builder's single tree and a
 12% track reserve, had stopped at global routing on congestion at the
 spine's east end (runs/engine-15.rst).
@@ -21,7 +21,8 @@ Stages
 ======
 
 Global placement held 13 registers (10 of remaining*, 3 of slots*) on free
-sites next to the pin, and the failure flags moved as on engine-29.
+sites of the row at the pin's height, and the failure flags moved as on
+engine-29.
 After the tree's repair the flow's estimates read setup -36.5 ps and hold
 +12.0 ps at SS and FF (engine-29: -19.2 ps and +12.0 ps), with 5,178 hold
 buffers (4,793). Global routing ended without overflow; its repair left
@@ -31,7 +32,7 @@ buffers.
 The counters were held on the row at the pin's height (y = 190 um), but at
 x = 18 to 34 um, in the west strip: the hook orders the rows by height
 alone, and the first row at the pin's height is the west strip's. They
-stayed there; the logic between the pin and them with them.
+stayed there after detailed placement.
 
 Detailed routing took 41.5 minutes and ended with 0 violations. The
 post-route ECO (the second form of engine-29's) read setup -26.4 ps at SS
