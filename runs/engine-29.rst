@@ -39,23 +39,27 @@ Clock tree
 A first trial split leaf nets in two rounds without moving leaf buffers:
 88 buffers, and the reduction's gates in tile 2's column spread their
 registers over about 90 ps on the estimate (make clock-estimate at 4_cts:
-insertion 633.1 ps, skew 104.5 ps). It was stopped at global routing. The
-run kept moved 13 leaf buffers (up to 79.9 um: 8 of the reduction's gates
-in tile 2's column, 3 of tile 1's and 2 of the west strip's region) and
-split 15 leaf nets once (30 buffers), all in the reduction's gates of tile
-2's column. The moves did not bring those 15 nets under 65 ps on the
-estimate; the upper nets of those gates' trees, which feed the leaf
-buffers, reach from the spine to the east strip (not measured further).
+insertion 633.1 ps, skew 104.5 ps). It was stopped at global routing. A second
+trial moved only the leaf buffers of nets whose sinks were all registers
+(13 moved) and was replaced before routing by the run kept, which moved
+the leaf buffer of every net that drives a register or gate clock pin: 50
+leaf buffers moved (up to 79.9 um: 37 of the reduction's gates in tile 2's
+column, 6 of tile 0's, 4 of tile 1's, 2 of the west strip's region and 1
+of the east strip's), and 15 leaf nets, all in the reduction's gates of
+tile 2's column, were split once (30 buffers). The moves did not bring
+those 15 nets under 65 ps on the estimate; the upper nets of those gates'
+trees, which feed the leaf buffers, reach from the spine to the east strip
+(not measured further).
 
 The branches' first balancing targeted 482.8 ps (early mean at SS, on the
 estimate; 482.5 ps on engine-27). The gates' moves then lowered the second
-balancing's target only from engine-27's 520.7 ps to 513.6 ps: the east
+balancing's target only from engine-27's 520.7 ps to 513.4 ps: the east
 strip's region, with its gates counted, was the latest branch after the
-moves, 18 ps after its own registers. Delay cells: 60 on the branches, 35
-ahead of gates, 15 on the branches after the gates; 31 gates moved up.
-Setup after the tree's repair -19.2 ps and hold +12.0 ps on the flow's
-estimates (engine-27: -30.0 ps and +12.0 ps); 4,793 hold buffers; 35,952
-cells.
+moves, 18 ps after its own registers (495.5 ps). Delay cells: 60 on the
+branches, 26 ahead of gates, 15 on the branches after the gates; 31 gates
+moved up. Setup after the tree's repair -19.2 ps and hold +12.0 ps on the
+flow's estimates (engine-27: -30.0 ps and +12.0 ps); 4,793 hold buffers;
+35,952 cells.
 
 make clock-estimate, late arrivals at SS on the calibrated model, in ps:
 
