@@ -66,10 +66,16 @@ foreach entry $::env(ENGINE_PIN_REGISTERS) {
   if { [llength $insts] == 0 } {
     utl::error FLW 971 "pre global place: no register matches $pattern"
   }
-  # Rows by their distance from the pin
+  # Row segments by their distance from the pin, across and along: the
+  # strips and the spine break a row at one height into segments, and the
+  # segment at the pin's end of the row comes first (engine-30 ordered by
+  # height alone and held the counters in the west strip's segment, about
+  # 400 um from m_axis_tready)
   set row_order [lsort -real -index 0 [lmap row $rows {
     set box [$row getBBox]
-    list [expr { abs(([$box yMin] + [$box yMax]) / 2.0 - $pin_y) }] $row
+    set dy [expr { abs(([$box yMin] + [$box yMax]) / 2.0 - $pin_y) }]
+    set dx [expr { max(0, [$box xMin] - $pin_x, $pin_x - [$box xMax]) }]
+    list [expr { $dx + $dy }] $row
   }]]
   foreach inst $insts {
     set width [[$inst getMaster] getWidth]
