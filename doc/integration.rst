@@ -49,8 +49,12 @@ Layout                        gds/sge_engine.gds                The engine's 6_f
 Abstract                      lef/sge_engine.lef                write_abstract_lef -bloat_occupied_layers on
                                                                 the engine's 6_final.odb
 Timing at SS, 0.63 V, 100 C   lib/sge_engine_slow.lib           write_timing_model, one corner a session
-Timing at TT, 0.70 V, 25 C    lib/sge_engine_typ.lib            (scripts/write_engine_views.tcl)
-Timing at FF, 0.77 V, 0 C     lib/sge_engine_fast.lib
+Timing at TT, 0.70 V, 25 C    lib/sge_engine_typ.lib            (scripts/write_engine_views.tcl), with the
+Timing at FF, 0.77 V, 0 C     lib/sge_engine_fast.lib           late delay of each arc
+Early timing at SS, TT, FF    lib/sge_engine_slow_early.lib,    The same corner's view with each
+                              lib/sge_engine_typ_early.lib,     clock-to-output and input-to-output delay moved
+                              lib/sge_engine_fast_early.lib     to the earliest arrival measured in its session
+                                                                (scripts/early_view.py)
 Netlists                      netlist/sge_engine.v,             The flow's 6_final.v of each level
                               netlist/sge_tile.v
 Parasitics                    spef/<design>_<corner>.spef       Sign-off's extraction of each level, for SS, TT
@@ -60,6 +64,14 @@ Constraints                   sdc/<design>.<mode>.sdc           Copies of constr
 Checks of the layout views    reports/gds_check.txt,            scripts/check_engine_gds.py and
                               reports/lef_check.txt             scripts/check_engine_lef.py
 ============================  ================================  ================================================
+
+A chip's timing run reads each corner's two views as a pair, the late view
+for setup and late delays and the early view for hold and early delays. In
+OpenSTA the late view is read with read_liberty -max and the early view with
+read_liberty -min. Read so on engine-30's slow pair, a register fed by irq
+took the early view's delay for its hold check and the late view's for its
+setup check. The two files differ only in the delay tables, so transitions,
+setup, hold and clock insertion are the late view's in both.
 
 The flow's GDS step already merges the tile into the engine. The check finds
 sge_tile placed four times, with the same geometry, labels and placements in

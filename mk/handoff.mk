@@ -51,13 +51,14 @@ HANDOFF_GDS            := $(HANDOFF_DIR)/gds/sge_engine.gds
 HANDOFF_LEF            := $(HANDOFF_DIR)/lef/sge_engine.lef
 HANDOFF_LIBERTY        := $(HANDOFF_DIR)/lib/sge_engine_slow.lib $(HANDOFF_DIR)/lib/sge_engine_typ.lib \
                           $(HANDOFF_DIR)/lib/sge_engine_fast.lib
+HANDOFF_EARLY_LIBERTY  := $(HANDOFF_LIBERTY:.lib=_early.lib)
 HANDOFF_NETLISTS       := $(HANDOFF_DIR)/netlist/sge_engine.v $(HANDOFF_DIR)/netlist/sge_tile.v
 HANDOFF_SPEF           := $(foreach level,sge_engine sge_tile, \
                             $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef))
 HANDOFF_SDC            := $(addprefix $(HANDOFF_DIR)/sdc/,$(HANDOFF_SDC_NAMES))
 HANDOFF_REPORTS        := $(HANDOFF_DIR)/reports/gds_check.txt $(HANDOFF_DIR)/reports/lef_check.txt
-HANDOFF_FILES          := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) \
-                          $(HANDOFF_SDC) $(HANDOFF_REPORTS)
+HANDOFF_FILES          := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_EARLY_LIBERTY) \
+                          $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_REPORTS)
 
 HANDOFF_VIEWS_SDC      := $(HANDOFF_WORK)/sdc/sge_engine.$(HANDOFF_MODE).sdc
 HANDOFF_PINS           := $(HANDOFF_WORK)/engine_pins.tsv
@@ -124,23 +125,32 @@ $(HANDOFF_VIEWS_SDC): constraints/sge_engine.$(HANDOFF_MODE).sdc constraints/sge
 # Liberty views and LEF abstract
 # -----------------------------------------------------------------------------
 # One session a corner, so that no other corner's libraries are loaded.
+# The session also measures the early and late arrival at every output,
+# from which scripts/early_view.py makes the early view out of the late one.
 # Arguments: corner, view name, libraries, LEF, pin rows.
 define handoff_views
 	@mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/lef $(HANDOFF_WORK)/logs
 	VIEWS_DB=$(HANDOFF_ENGINE_RESULTS)/6_final.odb VIEWS_SPEF=$(HANDOFF_DIR)/spef/sge_engine_$(1).spef \
 	  VIEWS_SDC=$(HANDOFF_VIEWS_SDC) VIEWS_LIBS='$(3)' VIEWS_CORNER=$(1) \
-	  VIEWS_LIBERTY=$(HANDOFF_DIR)/lib/sge_engine_$(2).lib VIEWS_LEF=$(4) VIEWS_PINS=$(5) VIEWS_THREADS=2 \
+	  VIEWS_LIBERTY=$(HANDOFF_DIR)/lib/sge_engine_$(2).lib VIEWS_ARRIVALS=$(HANDOFF_WORK)/arrivals_$(1).tsv \
+	  VIEWS_LEF=$(4) VIEWS_PINS=$(5) VIEWS_THREADS=2 \
 	  openroad -no_init -no_splash -exit scripts/write_engine_views.tcl > $(HANDOFF_WORK)/logs/views_$(1).log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/logs/views_$(1).log; exit 1; }
 	@grep -E '^(INPUT|OUTPUT|write_engine_views)' $(HANDOFF_WORK)/logs/views_$(1).log
 	$(HANDOFF_RECORD) source --level engine --text "write_timing_model at $(1), $(HANDOFF_MODE) mode \
 	  ($(HANDOFF_VIEWS_SDC)), parasitics $(HANDOFF_DIR)/spef/sge_engine_$(1).spef, tile view sge_tile_$(2).lib \
 	  (scripts/write_engine_views.tcl)" $(HANDOFF_DIR)/lib/sge_engine_$(2).lib
+	python3 scripts/early_view.py $(HANDOFF_DIR)/lib/sge_engine_$(2).lib $(HANDOFF_WORK)/arrivals_$(1).tsv \
+	  $(HANDOFF_DIR)/lib/sge_engine_$(2)_early.lib
+	$(HANDOFF_RECORD) source --level engine --text "sge_engine_$(2).lib with each clock-to-output and \
+	  input-to-output delay moved to the earliest arrival at $(1), measured in the view's own session \
+	  (scripts/write_engine_views.tcl and scripts/early_view.py)" $(HANDOFF_DIR)/lib/sge_engine_$(2)_early.lib
 endef
 
-$(HANDOFF_LIBERTY) $(HANDOFF_LEF) $(HANDOFF_PINS) &: $(HANDOFF_ENGINE_FILES)/6_final.odb $(HANDOFF_VIEWS_SDC) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/sge_engine_$(corner).spef) \
-    $(foreach view,slow typ fast,$(HANDOFF_TILE_FILES)/sge_tile_$(view).lib) scripts/write_engine_views.tcl
+$(HANDOFF_LIBERTY) $(HANDOFF_EARLY_LIBERTY) $(HANDOFF_LEF) $(HANDOFF_PINS) &: $(HANDOFF_ENGINE_FILES)/6_final.odb \
+    $(HANDOFF_VIEWS_SDC) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/sge_engine_$(corner).spef) \
+    $(foreach view,slow typ fast,$(HANDOFF_TILE_FILES)/sge_tile_$(view).lib) scripts/write_engine_views.tcl \
+    scripts/early_view.py scripts/liberty_view.py
 	$(call handoff_views,SS,slow,$(HANDOFF_LIBS_SS),$(HANDOFF_LEF),$(HANDOFF_PINS))
 	$(call handoff_views,TT,typ,$(HANDOFF_LIBS_TT),,)
 	$(call handoff_views,FF,fast,$(HANDOFF_LIBS_FF),,)
@@ -216,9 +226,10 @@ $(HANDOFF_CHECK)/flat_$(HANDOFF_MODE)_%.tsv: $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/
 
 .PHONY: $(addprefix handoff-check-,$(HANDOFF_CHECK_CORNERS))
 $(addprefix handoff-check-,$(HANDOFF_CHECK_CORNERS)): handoff-check-%: $(HANDOFF_CHECK)/flat_$(HANDOFF_MODE)_%.tsv \
-    $(HANDOFF_LIBERTY) scripts/compare_port_timing.py scripts/liberty_view.py
+    $(HANDOFF_LIBERTY) $(HANDOFF_EARLY_LIBERTY) scripts/compare_port_timing.py scripts/liberty_view.py
 	@rm -f $(HANDOFF_CHECK)/compare_$*.status
 	@python3 scripts/compare_port_timing.py $(HANDOFF_DIR)/lib/sge_engine_$(call handoff_view_name,$*).lib $< \
+	  --early-view $(HANDOFF_DIR)/lib/sge_engine_$(call handoff_view_name,$*)_early.lib \
 	  --tolerance $(HANDOFF_TOLERANCE_PS) --label "$(HANDOFF_MODE) $*" \
 	  --report $(HANDOFF_CHECK)/compare_$(HANDOFF_MODE)_$*.tsv | tee $(HANDOFF_CHECK)/compare_$(HANDOFF_MODE)_$*.txt; \
 	  status=$${PIPESTATUS[0]}; echo $$status > $(HANDOFF_CHECK)/compare_$*.status; exit $$status
@@ -235,11 +246,15 @@ handoff-check:
 	  done; \
 	  [ $$failed -eq 0 ] && echo "handoff-check: PASS" || { echo "handoff-check: FAIL, $$failed corners"; exit 1; }
 
-# Planted faults in copies of the slow view: one arc scaled, one removed
-# and one the reader cannot take. Each must fail the comparison by name.
+# Planted faults in copies of the slow views: in the late view one arc
+# scaled, one removed and one the reader cannot take, and in the early view
+# one clock-to-output arc made 40 ps later. Each must fail the comparison
+# by name.
 .PHONY: handoff-check-selftest
-handoff-check-selftest: $(HANDOFF_CHECK)/flat_$(HANDOFF_MODE)_SS.tsv $(HANDOFF_DIR)/lib/sge_engine_slow.lib
+handoff-check-selftest: $(HANDOFF_CHECK)/flat_$(HANDOFF_MODE)_SS.tsv $(HANDOFF_DIR)/lib/sge_engine_slow.lib \
+    $(HANDOFF_DIR)/lib/sge_engine_slow_early.lib
 	python3 tests/checks/handoff_selftest.py --view $(HANDOFF_DIR)/lib/sge_engine_slow.lib \
+	  --early-view $(HANDOFF_DIR)/lib/sge_engine_slow_early.lib \
 	  --flat $(HANDOFF_CHECK)/flat_$(HANDOFF_MODE)_SS.tsv --tolerance $(HANDOFF_TOLERANCE_PS) \
 	  --work $(HANDOFF_CHECK)/selftest
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # =============================================================================
 # compare_port_timing.py
-# Engine Liberty view against flat port timing
+# Engine Liberty views against flat port timing
 # =============================================================================
 
 import argparse
@@ -20,9 +20,11 @@ MARKS = ("static", "clock", "unreached")
 
 
 def parse_arguments():
-    parser = argparse.ArgumentParser(description="Compare an engine Liberty view with flat port timing.")
-    parser.add_argument("liberty")
+    parser = argparse.ArgumentParser(description="Compare an engine's late and early Liberty views with flat "
+                                                 "port timing.")
+    parser.add_argument("liberty", help="late view, for setup, hold and late delays")
     parser.add_argument("flat", help="rows written by scripts/port_timing.tcl")
+    parser.add_argument("--early-view", required=True, help="early view of the same corner, for early delays")
     parser.add_argument("--cell", default="sge_engine")
     parser.add_argument("--tolerance", type=float, required=True, help="largest difference allowed, in ps")
     parser.add_argument("--label", default="", help="mode and corner, for the report")
@@ -119,18 +121,43 @@ def describe(key):
     return f"input-to-output {side} {related} to {port} {transition}"
 
 
+def arc_key(arc):
+    return (arc.kind, arc.port, arc.related, arc.edge, arc.transition)
+
+
 def main():
     arguments = parse_arguments()
-    for path in (arguments.liberty, arguments.flat):
+    for path in (arguments.liberty, arguments.early_view, arguments.flat):
         if not os.path.isfile(path):
             fail(f"{path} does not exist")
 
-    try:
-        pins, lib_arcs = liberty_view.read(arguments.liberty, arguments.cell)
-    except (liberty_view.LibertyError, OSError) as error:
-        fail(f"{arguments.liberty} not read: {error}")
+    views = {}
+    for side, path in (("late", arguments.liberty), ("early", arguments.early_view)):
+        try:
+            views[side] = liberty_view.read(path, arguments.cell)
+        except (liberty_view.LibertyError, OSError) as error:
+            fail(f"{path} not read: {error}")
+    pins, lib_arcs = views["late"]
+    early_pins, early_arcs = views["early"]
     sta_pins = sta_reads(arguments.sta, arguments.liberty, arguments.cell)
+    if sta_reads(arguments.sta, arguments.early_view, arguments.cell) != sta_pins:
+        fail(f"OpenSTA finds other pins in {arguments.early_view} than in {arguments.liberty}")
     flat, marks = read_flat(arguments.flat)
+
+    # A chip reads the two views as a pair, so they must hold the same pins
+    # and arcs
+    if early_pins != pins:
+        differing = sorted(name for name in set(pins) | set(early_pins) if pins.get(name) != early_pins.get(name))
+        fail(f"the early view differs from the late one on {len(differing)} pins: {' '.join(differing[:4])}")
+    late_keys = sorted(arc_key(arc) for arc in lib_arcs)
+    early_keys = sorted(arc_key(arc) for arc in early_arcs)
+    if late_keys != early_keys:
+        counts = []
+        for view, keys in (("late", set(late_keys) - set(early_keys)), ("early", set(early_keys) - set(late_keys))):
+            examples = ", ".join(describe(key[:4] + ("-",) + key[4:]) for key in sorted(keys)[:2])
+            counts.append(f"{len(keys)} only in the {view} view" + (f" ({examples})" if keys else ""))
+        fail(f"the views' arcs differ: {', '.join(counts)}")
+    early_by_key = {arc_key(arc): arc for arc in early_arcs}
 
     # OpenSTA names each bus as well as its bits
     buses = {port_group(name) for name in pins if port_group(name) != name}
@@ -149,8 +176,8 @@ def main():
         fail(f"ports differ: {len(only_lib)} only in the view ({', '.join(only_lib[:4])}), "
              f"{len(only_flat)} only in the flat run ({', '.join(only_flat[:4])})")
 
-    # The view carries one delay per arc, which a chip's timing run takes
-    # for both the late and the early edge.
+    # Setup, hold and late delays come from the late view and early delays
+    # from the early one, as a chip's timing run takes them
     expected = {}
     insertion = []
     for arc in lib_arcs:
@@ -162,22 +189,25 @@ def main():
             key = (arc.kind, arc.port, arc.related, arc.edge, side, arc.transition)
             if key in expected:
                 fail(f"{arguments.liberty} line {arc.line}: {describe(key)} given twice")
-            expected[key] = arc
+            expected[key] = (early_by_key[arc_key(arc)], arguments.early_view) if side == "early" \
+                else (arc, arguments.liberty)
 
     rows = []
     problems = defaultdict(list)
+    unmatched_early = []
     for key in sorted(set(expected) | set(flat)):
         kind, port, related, edge, side, transition = key
-        arc = expected.get(key)
+        arc, view = expected.get(key, (None, None))
         found = flat.get(key)
         if arc is None:
             rows.append((key, found[0], None, None, "missing in view"))
             problems["missing in view"].append(key)
             continue
         if found is None:
-            # An early delay without a flat early path (a hold false path
-            # from the input) is not an arc of its own
-            if side == "early":
+            # An early input-to-output delay without a flat early path (a
+            # hold false path from the input) is not an arc of its own
+            if side == "early" and kind == "input_to_output":
+                unmatched_early.append(key)
                 continue
             rows.append((key, None, None, None, "not in flat timing"))
             problems["not in flat timing"].append(key)
@@ -192,7 +222,7 @@ def main():
         try:
             value = arc.table.at(load)
         except liberty_view.LibertyError as error:
-            fail(f"{arguments.liberty}: {error}")
+            fail(f"{view}: {error}")
         difference = value - found[0]
         status = "ok" if abs(difference) <= arguments.tolerance else "outside"
         if status != "ok":
@@ -207,7 +237,8 @@ def main():
     # Report
     # -------------------------------------------------------------------------
     label = f" ({arguments.label})" if arguments.label else ""
-    lines = [f"# compare_port_timing.py: {arguments.liberty} against {arguments.flat}{label}",
+    lines = [f"# compare_port_timing.py: {arguments.liberty} and {arguments.early_view} against "
+             f"{arguments.flat}{label}",
              f"# tolerance {arguments.tolerance:.1f} ps; difference is view minus flat",
              "\t".join(("kind", "port", "related", "edge", "side", "transition",
                         "flat_ps", "view_ps", "difference_ps", "status", "flat_path"))]
@@ -225,7 +256,8 @@ def main():
         with open(arguments.report, "w") as handle:
             handle.write("\n".join(lines) + "\n")
 
-    print(f"view   {arguments.liberty}")
+    print(f"view   {arguments.liberty} (setup, hold and late delays)")
+    print(f"view   {arguments.early_view} (early delays)")
     print(f"flat   {arguments.flat}{label}")
     print(f"ports  {len(pins)}: {sum(1 for mark in marks.values() if mark.startswith('static'))} static in the mode, "
           f"{sum(1 for mark in marks.values() if mark == 'clock')} clocks, "
@@ -235,6 +267,10 @@ def main():
               f"({', '.join(pins[name][0] for name in supplies)}) without arcs")
     print(f"arcs   {len(compared)} compared within {arguments.tolerance:.1f} ps, "
           f"{len(insertion)} clock insertion values not compared")
+    if unmatched_early:
+        sources = sorted({key[2] for key in unmatched_early})
+        print(f"NOTE   {len(unmatched_early)} early input-to-output delays not compared, as flat timing has no "
+              f"early path from {', '.join(sources)}")
     print("")
     print(f"{'group':<16} {'kind':<24} {'arcs':>5} {'worst ps':>9} {'out':>4}  worst arc")
     groups = defaultdict(list)

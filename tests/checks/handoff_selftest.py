@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # =============================================================================
 # handoff_selftest.py
-# Liberty comparison against its good view and planted faults
+# Liberty comparison against its good views and planted faults
 # =============================================================================
 
 import argparse
@@ -14,18 +14,24 @@ import time
 HERE = os.path.dirname(os.path.abspath(__file__))
 COMPARE = os.path.join(os.path.dirname(os.path.dirname(HERE)), "scripts", "compare_port_timing.py")
 
-# Each planted fault: pin, related pin, timing type, change, and how the
-# comparison must name it, in its printout or as a row of its report.
+# Each planted fault: the views it is planted in, pin, related pin, timing
+# type, change, and how the comparison must name it, in its printout or as
+# a row of its report (kind, port, related pin and side). An arc dropped
+# from one view alone fails on the pair's differing arcs, so the dropped
+# arc goes from both.
 FAULTS = [
-    ("scaled", "s_axis_tdata[5]", "core_clk", "setup_rising", "scale",
-     ("report", ("setup", "s_axis_tdata[5]", "core_clk"), "outside")),
-    ("dropped", "s_axis_tdata[17]", "core_clk", "setup_rising", "drop",
-     ("report", ("setup", "s_axis_tdata[17]", "core_clk"), "missing in view")),
-    ("unreadable", "s_axil_wdata[4]", "cfg_clk", "hold_rising", "when",
+    ("scaled", ("late",), "s_axis_tdata[5]", "core_clk", "setup_rising", "scale",
+     ("report", ("setup", "s_axis_tdata[5]", "core_clk", "-"), "outside")),
+    ("dropped", ("late", "early"), "s_axis_tdata[17]", "core_clk", "setup_rising", "drop",
+     ("report", ("setup", "s_axis_tdata[17]", "core_clk", "-"), "missing in view")),
+    ("unreadable", ("late",), "s_axil_wdata[4]", "cfg_clk", "hold_rising", "when",
      ("printout", r"compare_port_timing: FAIL, .* not read: line \d+: timing group of s_axil_wdata\[4\] has when",
       None)),
+    ("shifted", ("early",), "m_axis_tdata[7]", "core_clk", "rising_edge", "shift",
+     ("report", ("clock_to_output", "m_axis_tdata[7]", "core_clk", "early"), "outside")),
 ]
 SCALE = 1.05
+SHIFT_PS = 40.0
 
 
 def find_group(text, start):
@@ -63,6 +69,13 @@ def plant(text, pin, related, kind, change):
             numbers = [f"{float(item) * SCALE:.5f}" for item in values.group(1).split(",")]
             return 'values("' + ",".join(numbers) + '")'
         group = re.sub(r'values\("([^"]*)"\)', scaled, group)
+    elif change == "shift":
+        def shifted(values):
+            numbers = [f"{float(item) + SHIFT_PS:.5f}" for item in values.group(2).split(",")]
+            return values.group(1) + 'values("' + ",".join(numbers) + '")'
+        group, count = re.subn(r'(cell_(?:rise|fall)\s*\([^)]*\)\s*\{[^{}]*?)values\("([^"]*)"\)', shifted, group)
+        if count != 2:
+            raise ValueError(f"{count} delay tables in the {kind} arc of {pin} to {related}")
     elif change == "drop":
         group = ""
     elif change == "when":
@@ -71,7 +84,7 @@ def plant(text, pin, related, kind, change):
 
 
 def report_statuses(path):
-    """Statuses by (kind, port, related) in a comparison report."""
+    """Statuses by (kind, port, related, side) in a comparison report."""
     statuses = {}
     if not os.path.exists(path):
         return statuses
@@ -80,40 +93,48 @@ def report_statuses(path):
             if line.startswith("#") or line.startswith("kind\t"):
                 continue
             fields = line.rstrip("\n").split("\t")
-            statuses.setdefault(tuple(fields[:3]), set()).add(fields[9])
+            statuses.setdefault(tuple(fields[:3]) + (fields[4],), set()).add(fields[9])
     return statuses
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run the Liberty comparison on a good view and planted faults.")
-    parser.add_argument("--view", required=True)
+    parser = argparse.ArgumentParser(description="Run the Liberty comparison on good views and planted faults.")
+    parser.add_argument("--view", required=True, help="late view")
+    parser.add_argument("--early-view", required=True)
     parser.add_argument("--flat", required=True)
     parser.add_argument("--tolerance", required=True)
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
-    with open(arguments.view) as handle:
-        good = handle.read()
+    good = {}
+    for view, path in (("late", arguments.view), ("early", arguments.early_view)):
+        with open(path) as handle:
+            good[view] = handle.read()
 
-    cases = [("good", arguments.view, "pass", None)]
-    for name, pin, related, kind, change, pattern in FAULTS:
-        path = os.path.join(arguments.work, f"sge_engine_slow_{name}.lib")
+    # A fault goes into copies of its views, and the comparison reads them
+    # with any other view as made
+    cases = [("good", {"late": arguments.view, "early": arguments.early_view}, "pass", None)]
+    for name, views, pin, related, kind, change, pattern in FAULTS:
+        paths = dict(cases[0][1])
         try:
-            planted = plant(good, pin, related, kind, change)
+            for view in views:
+                suffix = "" if view == "late" else "_early"
+                paths[view] = os.path.join(arguments.work, f"sge_engine_slow{suffix}_{name}.lib")
+                with open(paths[view], "w") as handle:
+                    handle.write(plant(good[view], pin, related, kind, change))
         except ValueError as error:
             print(f"{name}: not run, the fault could not be planted: {error}")
             cases.append((name, None, "fail", pattern))
             continue
-        with open(path, "w") as handle:
-            handle.write(planted)
-        cases.append((name, path, "fail", pattern))
+        cases.append((name, paths, "fail", pattern))
 
     failures = 0
     kinds = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "clock_to_output"}
-    planted = [(kinds[kind], pin, related) for _, pin, related, kind, _, _ in FAULTS]
+    sides = {"setup_rising": "-", "hold_rising": "-", "rising_edge": "early"}
+    planted = [(kinds[kind], pin, related, sides[kind]) for _, _, pin, related, kind, _, _ in FAULTS]
     print(f"{'case':<12} {'expected':<24} {'check':<7} {'seconds':>7}  result")
-    for name, path, outcome, expected in cases:
-        if path is None:
+    for name, paths, outcome, expected in cases:
+        if paths is None:
             failures += 1
             print(f"{name:<12} {outcome:<24} {'not run':<7} {0:>7}  WRONG")
             continue
@@ -122,7 +143,8 @@ def main():
         if os.path.exists(report):
             os.unlink(report)
         started = time.time()
-        result = subprocess.run([sys.executable, COMPARE, path, arguments.flat, "--tolerance", arguments.tolerance,
+        result = subprocess.run([sys.executable, COMPARE, paths["late"], arguments.flat,
+                                 "--early-view", paths["early"], "--tolerance", arguments.tolerance,
                                  "--label", f"selftest {name}", "--report", report],
                                 capture_output=True, text=True)
         with open(log, "w") as handle:
@@ -130,7 +152,7 @@ def main():
         seen = "passed" if result.returncode == 0 else "failed"
         statuses = report_statuses(report)
         if outcome == "pass":
-            # The good view may fail elsewhere (its verdict is in the log),
+            # The good views may fail elsewhere (their verdict is in the log),
             # but never on an arc that a fault is planted on
             label = "planted arcs within"
             good_case = bool(statuses) and all(
@@ -149,7 +171,7 @@ def main():
         print(f"handoff-check-selftest: FAIL, {failures} cases did not behave")
         sys.exit(1)
     print("handoff-check-selftest: PASS, the comparison failed each planted fault by name and held the same "
-          "arcs within tolerance in the good view")
+          "arcs within tolerance in the good views")
 
 
 if __name__ == "__main__":
