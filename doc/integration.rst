@@ -136,10 +136,11 @@ Clock insertion                 8      Earliest and latest clock tree path of co
 ==============================  =====  ==========================================================
 
 The views carry no derate, clock uncertainty or driver, which the chip's own
-timing adds. Each arc holds one delay, the late one, which a chip's timing
-run also takes for the early edge. A chip's hold check at a register fed by
-an engine output is therefore optimistic by the difference given in the next
-section. The views must be timed with propagated clocks. With ideal clocks,
+timing adds. write_timing_model writes one delay for each arc, the late one.
+The early views take each clock-to-output and input-to-output delay from the
+earliest arrival that the same session measures at the output, so a chip's
+hold check at a register fed by an engine output must read the early view.
+The views must be timed with propagated clocks. With ideal clocks,
 OpenSTA took the view's clock tree path off each clock-to-output delay in a
 trial with the slow view. VDD
 and VSS appear in the views as signal inputs without arcs.
@@ -333,10 +334,20 @@ the die, 27 of each net, as the sources of the IR analysis. Under each bump
 column the M9 pair has VSS 4.0 um west and VDD 2.4 um east of the bump
 centre, and each bump feeds its own net's strap at four points across its
 16 um pad. The static IR limits are 2.0% at the top and 0.4% in the tile at
-the workload's own power (the limits files). Under the functional workload the
-tile's sign-off run gave 0.407% on VDD and 0.410% on VSS at a bank register
-file, and under the shift workload 0.117% at 25.0 mW (tile-10). For the
-engine's drop, see the README's status table, run engine-25.
+the workload's own power (the limits files).
+
+Sign-off's power at TT and static IR drop are listed below for each level
+under the functional workload and the shift workload at a 4 ns shift period.
+The engine's power counts each tile with the power of the tile's own run.
+
+======  ========  ==========  ==========  ==========  =========
+Level   Workload  Power (mW)  VDD drop    VSS drop    Run
+======  ========  ==========  ==========  ==========  =========
+Tile    Function  88.7        0.206%      0.227%      tile-15
+Tile    Shift     25.0        0.056%      0.066%      tile-15
+Engine  Function  378.6       1.811%      1.576%      engine-30
+Engine  Shift     114.6       0.760%      0.771%      engine-30
+======  ========  ==========  ==========  ==========  =========
 
 Clocks
 ======
@@ -1038,9 +1049,9 @@ bist_a to bist_c             After every run, mbist_done and mbist_fail stay unc
                              next start or core reset, and both are low after a core reset.
 Sign-off gate simulation     The twelve bench runs, bist_a to bist_c included, on the
                              synthesized and the final netlists. 24 of 24 pass at engine-25 and
-                             at tile-13.
+                             at tile-15.
 Sign-off timing, mode mbist  The mbist constraints of each level. Setup +0.85 ps at SS and hold
-                             +5.8 ps at FF on engine-25, +3.0 ps and +10.4 ps on tile-13.
+                             +5.8 ps at FF on engine-25, +3.0 ps and +10.4 ps on tile-15.
 make netsim-reset            On the final netlists (engine-25, tile-13), mbist_done and
                              mbist_fail are known, neither X nor Z, after both resets. It holds
                              mbist_mode low and runs no BIST.
