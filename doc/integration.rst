@@ -555,8 +555,8 @@ A scan test takes the order below.
 3. Shift with scan_clk for as many cycles as the longest chain, 1,881
    (section 5.2), which loads the first pattern.
 4. Stop scan_clk low after its last rising edge. Lower scan_en only after that
-   edge has reached the last group's registers, 3.84 ns after the scan_clk
-   edge at the port at SS and 2.17 ns at FF.
+   edge has reached the last group's registers, 3.76 ns after the scan_clk
+   edge at the port at SS and 2.12 ns at FF.
 5. Wait at least scan_en's settle time, then pulse core_clk, with cfg_clk at
    half its rate and rising edges aligned, at no more than 100 MHz for
    capture. Stop both.
@@ -569,13 +569,13 @@ A scan test takes the order below.
    resets as at power-up.
 
 scan_en must have settled at every scan flop and clock gate before the next
-clock edge. At SS its latest SE pin settles 0.90 ns after the edge at the
-port (section 5.3), so at least 4.73 ns (3,835.7 ps and 896.8 ps) must pass
+clock edge. At SS its latest SE pin settles 0.88 ns after the edge at the
+port (section 5.3), so at least 4.64 ns (3,755.5 ps and 880.0 ps) must pass
 from the last shift edge to the first capture edge at the ports. The
 specification asks the tester to stretch the shift cycle in which scan_en
-changes by at least 1.1 ns, to 5.1 ns, which leaves 0.37 ns of margin at SS.
-At FF the change fits in an unstretched 4 ns cycle, with 2.80 ns needed
-(2,170.8 ps and 634.0 ps). These sums count
+changes by at least 1.1 ns, to 5.1 ns, which leaves 0.46 ns of margin at SS.
+At FF the change fits in an unstretched 4 ns cycle, with 2.72 ns needed
+(2,117.3 ps and 598.7 ps). These sums count
 from the ports and ignore the capture clock's own insertion delay, so they
 err on the safe side. The last group's edge comes later than the
 specification's estimate of about 3.3 ns, and the settle time is shorter than
@@ -634,8 +634,8 @@ latch.
 Lengths and inversions
 ----------------------
 
-The chain lengths below were traced on the final databases of engine-25 and
-tile-13 (make scan-chains). A length counts the scan flops and the retiming
+The chain lengths below were traced on the final databases of engine-31 and
+tile-15 (make scan-chains in the release run). A length counts the scan flops and the retiming
 flop, and not the lockup latches, which add no shift cycle.
 
 =======  ===========  ============  =======  ======  ========
@@ -676,19 +676,20 @@ cfg_clk    capture  20.0 ns (50 MHz), twice     Rises with core_clk at 0, falls 
                     core_clk's period           period
 =========  =======  ==========================  ===============================================
 
-The stagger as built is listed below for engine-25 with tile-13, in ps from
+The stagger as built is listed below for engine-31 with tile-15, in ps from
 the scan_clk edge at the port to the rising edge at each group's registers,
-with the shift mode's 5% derates. The earliest figure is the early arrival,
-and the mean and latest are late arrivals.
+with the shift mode's 5% derates (make scan-enable-settle in the release run,
+with the flow's parasitics of both levels). The earliest figure is the early
+arrival, and the mean and latest are late arrivals.
 
 =====  ========  ========  ========  ========  ========  ========
 Group  SS first  SS mean   SS last   FF first  FF mean   FF last
 =====  ========  ========  ========  ========  ========  ========
-0      514.1     670.6     820.5     349.2     462.8     566.5
-1      1,068.7   1,291.0   1,313.2   652.0     779.7     795.8
-2      1,728.9   2,084.4   2,106.6   1,013.4   1,206.1   1,222.2
-3      2,539.6   3,045.4   3,067.6   1,481.9   1,752.8   1,769.0
-4      3,184.2   3,813.5   3,835.7   1,824.6   2,154.6   2,170.8
+0      450.4     558.3     610.3     293.8     370.0     398.3
+1      1,120.7   1,347.9   1,370.1   670.9     800.1     816.2
+2      1,770.4   2,130.5   2,152.7   1,033.2   1,228.0   1,244.2
+3      2,411.9   2,905.5   2,927.7   1,395.7   1,657.1   1,673.2
+4      3,108.4   3,733.3   3,755.5   1,775.5   2,101.2   2,117.3
 =====  ========  ========  ========  ========  ========  ========
 
 Group 0 counts 6,158 registers (the top's 6,136 scan flops, the 16 retiming
@@ -701,17 +702,18 @@ FF, counted after their common part of the line. On engine-25 it measured
 
 scan_en reaches 30,072 scan flop SE pins (6,136 in the top and 5,984 in each
 tile) and the top's 43 clock gates, and the tiles have no clock gate. Its
-settle time is listed below, in ps from a scan_en edge at the port to the
-latest SE pin, with the mode's BUFx4 driver on the port and 5% late derate.
+settle time on engine-31 with tile-15 is listed below, from the same run of
+make scan-enable-settle, in ps from a scan_en edge at the port to the latest
+SE pin, with the mode's BUFx4 driver on the port and 5% late derate.
 
-======  ==============  =====  =====  ==================================================
+======  ==============  =====  =====  ====================================================
 Corner  Pins            Rise   Fall   Latest pin
-======  ==============  =====  =====  ==================================================
-SS      Scan flop SE    896.8  864.8  u_stream_in.g_entry[0].stored[241]$_DFF_P_/SE
-SS      Clock gate SE   737.3  775.9  u_reduce.g_tile[3].g_entry[2].u_icg.u_cell/SE
-FF      Scan flop SE    573.3  634.0  u_reduce.in_data[219]$_DFF_P_/SE
-FF      Clock gate SE   517.0  572.6  u_reduce.g_tile[3].g_entry[2].u_icg.u_cell/SE
-======  ==============  =====  =====  ==================================================
+======  ==============  =====  =====  ====================================================
+SS      Scan flop SE    880.0  876.9  u_reduce.g_tile[3].g_entry[3].stored[16]$_DFF_P_/SE
+SS      Clock gate SE   761.7  775.0  u_reduce.g_field[1].u_icg.u_cell/SE
+FF      Scan flop SE    558.1  598.7  u_tile2/u_walker.u_pointer_ram.bist_fail$_DFF_P_/SE
+FF      Clock gate SE   479.9  505.9  u_reduce.g_field[1].u_icg.u_cell/SE
+======  ==============  =====  =====  ====================================================
 
 Both scan ports are timed to the group 0 clock, since scan_in feeds the top
 segment and scan_out leaves the retiming flop. The shift constraints count
@@ -729,7 +731,7 @@ scan_out                     Settled at least 1.6 ns before the next group 0 edg
 Other ports in shift         The same 1.6 ns budget
 Shift cycles per load        The longest chain, 1,881
 Capture clocks               core_clk at 100 MHz and cfg_clk at 50 MHz, rising edges aligned
-scan_en                      Changed no earlier than 3.84 ns after the last shift edge at SS,
+scan_en                      Changed no earlier than 3.76 ns after the last shift edge at SS,
                              in a shift cycle stretched by at least 1.1 ns, as in section 4.4
 ===========================  ================================================================
 
@@ -755,7 +757,8 @@ only when each stops the file with its own message. make
 scan-chains-compare compares the file element by element with the engine's
 scan description and with a trace of the final netlists by the netlist
 simulation's tracer, and its lengths and inversions with that simulation's
-report. On engine-25 and tile-13 all 30,152 elements agreed.
+report. On engine-31 and tile-15 in the release run all 30,152 elements
+agreed, as did the lengths and inversions of all 16 chains.
 
 The chain file is plain text, one record a line, with fields separated by
 spaces. Lines starting with # are comments, and the first ones name the file,
@@ -803,9 +806,11 @@ register's RTL value inverted in its cell, so the file gives cell states and
 not RTL values.
 
 No ATPG tool is installed on the project's machine. No ATPG was run, so no
-test patterns exist and fault coverage has not been measured. What was run on the final netlists is the chain shift (make netsim), a flush
-and a random pattern through all 16 chains at the FF and SS stagger steps,
-which passed on engine-25.
+test patterns exist and fault coverage has not been measured. What was run
+on the final netlists is the chain shift (make netsim), a flush and a random
+pattern through all 16 chains at the FF and SS stagger steps, which passed
+on engine-31 with tile-15 in the release run. Its four-state reset run
+passed on the same netlists.
 
 Memory BIST
 ===========
@@ -902,8 +907,8 @@ Macro numbers
 The macros are listed below with the engine's macro number, which
 BIST_RECORD reports, and the local number that a tile reports on its
 mbist_macro pins. A tile macro's number is 3 + 11t plus its local number for
-tile t. The instance names are those of the final netlists (engine-25 for
-the top, tile-13 inside u_tile0 to u_tile3).
+tile t. The instance names are those of the final netlists (engine-31 for
+the top, tile-15 inside u_tile0 to u_tile3).
 
 ======  =====  ====================================================  ==================  ============
 Macro   Local  Instance                                              Cell                Words x bits
@@ -1052,7 +1057,7 @@ Sign-off gate simulation     The twelve bench runs, bist_a to bist_c included, o
                              at tile-15.
 Sign-off timing, mode mbist  The mbist constraints of each level. Setup +0.85 ps at SS and hold
                              +5.8 ps at FF on engine-25, +3.0 ps and +10.4 ps on tile-15.
-make netsim-reset            On the final netlists (engine-25, tile-13), mbist_done and
+make netsim-reset            On the final netlists (engine-31, tile-15), mbist_done and
                              mbist_fail are known, neither X nor Z, after both resets. It holds
                              mbist_mode low and runs no BIST.
 ===========================  ====================================================================
