@@ -11,15 +11,17 @@ interface" and the design in "Wezen-SGE sparse GEMM engine: specification".
 Every measured figure names the run that gave it, and a figure without a
 measurement is called a target.
 
-The RTL is frozen at commit 91f1037. The layouts whose figures these notes
-give are named where each figure is given, and the README's table of
-targets lists the layouts with their sign-off results. Two engines are
-named. engine-25 signed off on the first pass's clock tree, which the flow
-no longer builds, and most measured figures of the views, scan, BIST and
-shift power sections come from it. engine-27, engine-28 and engine-30 are
-built on the designed clock distribution of section 3, engine-30 by the
-current flow, and none signs off (section 9); where a figure comes from
-them, they are named.
+The RTL is frozen at commit 91f1037, with one later change at f78e54f.
+Each measured figure names its layout, and the README's table of targets
+lists the layouts with their sign-off results. Most figures come from the
+release run, in which make signoff rebuilt both levels from an empty build
+at commit 2c8ff03 and made the layouts engine-31 and tile-15. The final
+netlist of tile-15 is byte for byte that of tile-13 and tile-14. engine-31
+is built on the designed clock distribution of section 3 and does not sign
+off (section 9), and tile-15 signs off. A figure that the release run did
+not measure keeps the run that gave it, such as the floorplan of engine-09,
+the tile's clock latency from tile-13 and the engine's shift power from
+engine-30.
 
 Deliverables
 ============
@@ -339,15 +341,25 @@ the workload's own power (the limits files).
 Sign-off's power at TT and static IR drop are listed below for each level
 under the functional workload and the shift workload at a 4 ns shift period.
 The engine's power counts each tile with the power of the tile's own run.
+A figure marked "--" was not measured.
 
 ======  ========  ==========  ==========  ==========  =========
 Level   Workload  Power (mW)  VDD drop    VSS drop    Run
 ======  ========  ==========  ==========  ==========  =========
 Tile    Function  88.7        0.206%      0.227%      tile-15
 Tile    Shift     25.0        0.056%      0.066%      tile-15
-Engine  Function  378.6       1.811%      1.576%      engine-30
+Engine  Function  378.2       1.547%      1.351%      engine-31
+Engine  Shift     --          --          --          engine-31
 Engine  Shift     114.6       0.760%      0.771%      engine-30
 ======  ========  ==========  ==========  ==========  =========
+
+On engine-31 the shift workload's simulation (the bench test shift with
+core_clk at 4 ns) failed on the final netlist. After the shift, 22 beats of
+the READ_RESULTS that follows it differed from the reference model, the
+first at 39,717.5 ns, so sign-off measured neither the shift power nor its
+IR drop. The same test at the functional period passed in sign-off's gate
+simulation of that netlist. The engine's last shift figures are therefore
+those of engine-30.
 
 Clocks
 ======
@@ -1053,10 +1065,12 @@ bist_c (make bench)          Four runs, each after a core reset in mbist_mode: a
 bist_a to bist_c             After every run, mbist_done and mbist_fail stay unchanged until the
                              next start or core reset, and both are low after a core reset.
 Sign-off gate simulation     The twelve bench runs, bist_a to bist_c included, on the
-                             synthesized and the final netlists. 24 of 24 pass at engine-25 and
+                             synthesized and the final netlists. 24 of 24 pass at engine-31 and
                              at tile-15.
-Sign-off timing, mode mbist  The mbist constraints of each level. Setup +0.85 ps at SS and hold
-                             +5.8 ps at FF on engine-25, +3.0 ps and +10.4 ps on tile-15.
+Sign-off timing, mode mbist  The mbist constraints of each level. On engine-31 setup misses by
+                             14.5 ps at SS at 4 endpoints, in u_bist's record (section 9), and
+                             hold is +6.3 ps at FF. On tile-15 setup is +3.0 ps and hold
+                             +10.4 ps.
 make netsim-reset            On the final netlists (engine-31, tile-15), mbist_done and
                              mbist_fail are known, neither X nor Z, after both resets. It holds
                              mbist_mode low and runs no BIST.
@@ -1400,20 +1414,20 @@ Known limits
 The limits below bear on integration. The README lists the targets with
 their figures and runs, and what is closed and open.
 
-- The engine built by the current flow (engine-30, runs/engine-30.rst) does
-  not sign off: setup at SS misses by 5.6 ps at 3 endpoints, m_axis_tready
-  into the stream output's remaining count, whose registers stand about
-  400 um from the pin. Hold at FF is +0.6 ps. Every other sign-off class
-  passes, and the clock report and stagger spacing meet their limits
-  (section 3.3). The last engine that signed off, engine-25, was built on
-  the first pass's clock tree, which the flow no longer builds, and missed
-  insertion delay and skew. The tile signs off (tile-13, and tile-14 at its
-  release bars).
-- The netlist simulations, the chain file, the shift power analysis and
-  the hand-off views were run on engine-27 and engine-28, not on
-  engine-30. On engine-30 scan_en settled in 824.3 ps at SS and 575.7 ps
-  at FF (make scan-enable-settle), and the shift workload's sign-off gave
-  0.771% of IR drop at 114.6 mW.
+- The engine of the release run, engine-31, does not sign off (SIGNOFF
+  FAIL, 27 checks passed). Setup at SS misses by 14.5 ps at 4 endpoints in
+  func and mbist, from u_bist.fold_tile[1] to u_bist.record_element[1] in
+  the top's BIST record. Nine pins exceed the 0.32 ns slew limit at SS
+  (0.330 ns at worst) and 19 at FF (0.341 ns), all on net4854, which a
+  BUFx10 cell drives to 64 gates of the output buffer's macro write data.
+  Hold at FF is +6.3 ps, and every other sign-off class passes. The last
+  engine that signed off, engine-25, was built on the first pass's clock
+  tree, which the flow no longer builds, and missed insertion delay and
+  skew. The tile signs off (tile-15, SIGNOFF PASS with 28 checks).
+- The shift workload's simulation fails on engine-31's final netlist
+  (section 2.5), so the engine's shift power and IR drop were not signed off
+  on the release layout. Its last figures are those of engine-30, 0.771% of
+  IR drop at 114.6 mW.
 - The top's groups are balanced with the tile's tree entered as a fixed
   169 ps of early arrival and 187 to 233 ps of late arrival from its clock
   pin (make tile-latency on tile-13). A tile hardened again needs both
@@ -1440,7 +1454,7 @@ their figures and runs, and what is closed and open.
   the mean arrival of every register it sees, the tiles' included, while
   sign-off and the chip count from the top level's registers alone
   (specification, section "Port timing reference").
-- The cell count is about 1.9 times the plan's 120,000: 4 x 47,075 tile
-  cells and 37,110 at the top on engine-30, without taps and fill (225,410;
-  sign-off counts 191,232 at all levels).
+- The cell count is about 1.9 times the plan's 120,000. engine-31 places
+  36,363 cells at the top and tile-15 47,075 in each tile, 224,663 in all
+  without taps and fill, and sign-off counts 191,232 at all levels.
 - Only LANES = 4 runs in the engine bench.
