@@ -573,7 +573,7 @@ A scan test takes the order below.
    half its rate and rising edges aligned, at no more than 100 MHz for
    capture. Stop both.
 6. Once the capture edges have passed their trees (core_clk's latest
-   register at 864.1 ps at SS by make clock-report on engine-25), raise
+   register at 585.0 ps at SS by make clock-report on engine-31), raise
    scan_en, wait its settle time and shift the response out while the next
    pattern shifts in.
 7. After the last pattern, lower scan_en and then scan_mode with the clocks
@@ -708,9 +708,10 @@ Group 0 counts 6,158 registers (the top's 6,136 scan flops, the 16 retiming
 flops and the six plain flops that stay off the chains) and each tile group
 5,985 (its 5,984 scan flops and its macro hold flop). make
 stagger-spacing holds adjacent groups to 250 ps at their nearest registers at
-FF, counted after their common part of the line. On engine-25 it measured
-85.5 ps between groups 0 and 1, so the check fails, and 282.1, 389.8 and
-251.5 ps between the later pairs.
+FF, counted after their common part of the line. On engine-31 it measured
+278.8 ps between groups 0 and 1, the closest pair, and 288.1, 287.7 and
+303.5 ps between the later pairs, so the check passes. At SS (make
+stagger-spacing-ss) the four pairs lie 519.8 to 586.2 ps apart.
 
 scan_en reaches 30,072 scan flop SE pins (6,136 in the top and 5,984 in each
 tile) and the top's 43 clock gates, and the tiles have no clock gate. Its
@@ -1417,10 +1418,13 @@ their figures and runs, and what is closed and open.
 - The engine of the release run, engine-31, does not sign off (SIGNOFF
   FAIL, 27 checks passed). Setup at SS misses by 14.5 ps at 4 endpoints in
   func and mbist, from u_bist.fold_tile[1] to u_bist.record_element[1] in
-  the top's BIST record. Nine pins exceed the 0.32 ns slew limit at SS
-  (0.330 ns at worst) and 19 at FF (0.341 ns), all on net4854, which a
-  BUFx10 cell drives to 64 gates of the output buffer's macro write data.
-  Hold at FF is +6.3 ps, and every other sign-off class passes. The last
+  the top's BIST record, and the project's flat timing of both levels
+  (make checks-final) finds the same miss. Nine pins exceed the 0.32 ns slew
+  limit at SS (0.330 ns at worst) and 19 at FF (0.341 ns), all on net4854,
+  which a BUFx10 cell drives to 64 gates of the output buffer's macro write
+  data. Hold at FF is +6.3 ps, and every other sign-off class passes. The
+  clock report and the stagger spacing meet their limits (sections 3.3 and
+  5.3). The last
   engine that signed off, engine-25, was built on the first pass's clock
   tree, which the flow no longer builds, and missed insertion delay and
   skew. The tile signs off (tile-15, SIGNOFF PASS with 28 checks).
