@@ -1094,8 +1094,9 @@ picoseconds of that group's edges, and the stagger keeps the five groups'
 edges apart. This section counts the registers and clock cells that switch
 in each 50 ps window of one 4 ns shift cycle, and estimates the current they
 draw, once as built and once with the group offsets removed. It is an
-analysis for integration, not a sign-off check. Every figure comes from the
-layouts engine-25 and tile-13 and is an estimate.
+analysis for integration, not a sign-off check. Every figure comes from
+make shift-power in the release run, on the layouts engine-31 and tile-15,
+and is an estimate.
 
 Method
 ------
@@ -1122,13 +1123,13 @@ are removed, so that the arrivals are those of the layout at the corner. The
 same SPEF serves at FF and at SS. The script reports the arrival from the
 rising and from the falling scan_clk edge at every register's clock pin and
 output, and at the output of every cell that carries a shift clock. Those
-4,355 clock cells are listed below.
+4,202 clock cells are listed below.
 
 =================================================  =====
 Clock cells                                        Cells
 =================================================  =====
-Tree buffers, with the repeaters on the tap wires  2,485
-Dummy loads of the tree builder                    1,768
+Tree buffers, with the repeaters on the tap wires  2,365
+Dummy loads of the tree builder                    1,735
 Stagger line cells (HB4xp67)                       48
 Clock gates (ICGx2)                                43
 Root multiplexers (AO22x2)                         6
@@ -1172,30 +1173,30 @@ latches into the next tile.
 Corner  Group  Registers  Clock cells  Rising edge        Falling edge    Tap delay,    Tap delay,
                                        (median and span)  (median)        rising edge   falling edge
 ======  =====  =========  ===========  =================  ==============  ============  ============
-FF      0      6,174      1,362        440 (381 to 540)   2,478           0             0
-FF      1      6,001      740          743 (724 to 767)   2,845           404           467
-FF      2      6,001      739          1,149 (1,130 to    3,308           816           942
-                                       1,164)
-FF      3      6,001      741          1,670 (1,651 to    3,908           1,233         1,421
-                                       1,685)
-FF      4      5,985      725          2,052 (2,033 to    4,348           1,658         1,908
-                                       2,067)
-SS      0      6,174      1,362        647 (561 to 781)   2,714           0             0
-SS      1      6,001      740          1,230 (1,207 to    3,481           740           936
-                                       1,265)
-SS      2      6,001      739          1,986 (1,963 to    4,425           1,498         1,887
-                                       2,006)
-SS      3      6,001      741          2,901 (2,878 to    5,545           2,267         2,845
-                                       2,922)
-SS      4      5,985      725          3,633 (3,610 to    6,452           3,058         3,820
-                                       3,653)
+FF      0      6,174      1,214        354 (317 to 379)   2,374           0             0
+FF      1      6,001      736          762 (647 to 777)   2,841           403           467
+FF      2      6,001      736          1,170 (1,056 to    3,313           808           934
+                                       1,185)
+FF      3      6,001      735          1,578 (1,463 to    3,787           1,213         1,402
+                                       1,594)
+FF      4      5,985      730          2,001 (1,982 to    4,273           1,635         1,886
+                                       2,017)
+SS      0      6,174      1,214        526 (496 to 581)   2,579           0             0
+SS      1      6,001      736          1,284 (1,113 to    3,540           736           932
+                                       1,305)
+SS      2      6,001      736          2,030 (1,861 to    4,483           1,479         1,869
+                                       2,050)
+SS      3      6,001      735          2,768 (2,597 to    5,408           2,220         2,805
+                                       2,788)
+SS      4      5,985      730          3,556 (3,533 to    6,387           3,001         3,773
+                                       3,577)
 ======  =====  =========  ===========  =================  ==============  ============  ============
 
-The line's steps measure 404 to 426 ps at FF and 740 to 792 ps at SS for a
+The line's steps measure 403 to 422 ps at FF and 736 to 781 ps at SS for a
 rising edge. The line delays a falling edge more than a rising one, by about
-60 ps a step at FF and 190 ps a step at SS, so the later groups' clocks are
+63 ps a step at FF and 193 ps a step at SS, so the later groups' clocks are
 high for more than half the cycle. At SS, group 4's clock is high for
-2.82 ns of the 4 ns.
+2.83 ns of the 4 ns.
 
 Peak switching
 --------------
@@ -1204,37 +1205,42 @@ The busiest window of each case is listed below with the registers and clock
 cells that switch in it, as the mean of the 200 cycles and as the most in
 any single cycle. In every case it falls on a rising edge.
 
-==================  ===========  =========  ===========  =====  ==============
-Case                Window (ps)  Registers  Clock cells  Total  Most in one
-                                                                cycle
-==================  ===========  =========  ===========  =====  ==============
-FF, as built        750 to 800   2,834      140          2,974  3,028
-FF, no offsets      350 to 400   5,846      782          6,628  6,653
-SS, as built        2,950 to     2,593      2            2,595  2,643
-                    3,000
-SS, no offsets      550 to 600   4,664      874          5,538  5,601
-==================  ===========  =========  ===========  =====  ==============
+==================  ===========  =========  ===========  ======  ==============
+Case                Window (ps)  Registers  Clock cells  Total   Most in one
+                                                                 cycle
+==================  ===========  =========  ===========  ======  ==============
+FF, as built        350 to 400   2,501      647          3,148   3,200
+FF, no offsets      350 to 400   7,805      3,206        11,011  11,098
+SS, as built        3,600 to     2,486      1            2,487   2,534
+                    3,650
+SS, no offsets      600 to 650   11,747     0            11,747  11,815
+==================  ===========  =========  ===========  ======  ==============
 
 The largest current in one window is listed below for each supply, with the
-mean current drawn from VDD over the whole cycle. As built, the clock trees
-set the current peaks. A group's tree of about 600 to 850 cells draws 100 to
-240 mA in one window on each edge, while some 2,600 registers switching in
-one window draw 85 to 160 mA, because their outputs carry small loads.
-Without offsets at FF, the largest VDD current comes where group 0's tree
-and the tiles' registers switch together, and the largest VSS current on
-the falling edge, where the outputs of all five trees fall within about
-250 ps.
+mean current drawn from VDD over the whole cycle. As built at SS, the clock
+trees set the current peaks. About 570 to 750 tree cells switching in one
+window draw 97 to 142 mA from VDD, while 1,400 to 2,500 registers switching
+in one window with few tree cells draw 36 to 78 mA, because their outputs
+carry small loads. At FF the largest VDD current comes in the window
+where group 0's registers and 647 cells of its tree switch together, and the
+largest VSS current on the falling edge of group 0's tree, 896 cells in one
+window. Without offsets, the largest VDD current at FF comes where the
+registers of all five groups and 3,206 tree cells switch in one window, and
+the largest VSS current where 3,513 tree cells fall in one window. At SS
+without offsets both come on the falling edge, 2,757 tree cells in one
+window.
 
 ==================  ========  ===========  ========  ===========  ===========
 Case                VDD (mA)  Window (ps)  VSS (mA)  Window (ps)  VDD mean
                                                                   (mA)
 ==================  ========  ===========  ========  ===========  ===========
-FF, as built        207.5     400 to 450   238.2     2,450 to     33.5
-                                                     2,500
-FF, no offsets      527.2     400 to 450   459.8     2,450 to     33.5
-                                                     2,500
-SS, as built        114.7     400 to 450   148.7     400 to 450   25.2
-SS, no offsets      344.3     550 to 600   283.8     550 to 600   25.2
+FF, as built        229.2     350 to 400   261.5     2,350 to     32.17
+                                                     2,400
+FF, no offsets      962.3     350 to 400   1,069.1   2,350 to     32.15
+                                                     2,400
+SS, as built        141.8     450 to 500   156.7     450 to 500   24.24
+SS, no offsets      447.2     2,600 to     585.9     2,600 to     24.23
+                              2,650                  2,650
 ==================  ========  ===========  ========  ===========  ===========
 
 Falling edges against rising edges
@@ -1250,54 +1256,65 @@ Case                Falling  Span (ps)       Rising  Span (ps)       Rising
                     group                    group                   minus
                                                                      falling
 ==================  =======  ==============  ======  ==============  ==========
-FF, as built        4        250 to 400      0       200 to 550      +92 ps
-FF, as built        4        250 to 400      1       650 to 850      +394 ps
-SS, as built        1        3,350 to 3,550  4       3,550 to 3,800  +152 ps
-SS, as built        0        2,450 to 2,850  3       2,800 to 3,050  +187 ps
-SS, as built        2        300 to 500      0       400 to 800      +222 ps
-SS, as built        3        1,450 to 1,600  1       1,100 to 1,400  -315 ps
+FF, as built        4        200 to 300      0       100 to 450      +81 ps
+FF, as built        0        2,100 to 2,450  4       1,900 to 2,100  -373 ps
+SS, as built        1        3,400 to 3,600  4       3,450 to 3,700  +16 ps
+SS, as built        2        350 to 550      0       200 to 700      +43 ps
+SS, as built        3        1,300 to 1,450  1       1,200 to 1,450  -124 ps
+SS, as built        0        2,250 to 2,700  3       2,700 to 2,900  +188 ps
+SS, as built        4        2,250 to 2,450  2       1,900 to 2,200  -358 ps
+SS, as built        4        2,250 to 2,450  3       2,700 to 2,900  +381 ps
 ==================  =======  ==============  ======  ==============  ==========
 
 Without offsets no pair meets at either corner. At SS the falling edge of
-each group meets the rising edge of the group three steps later, group 0
-with group 3 and group 1 with group 4, 187 and 152 ps apart. With a 710 ps
-step and equal rising and falling delays they would be 130 ps apart. The
-longer steps and the slower falling edges of the line move them apart. At FF
-group 4's falling edge wraps into the next cycle 92 ps ahead of group 0's
-rising edge.
+each group meets the rising edge of the group three steps later. Group 3's
+rising edge comes 2,242 ps after group 0's and group 0's falling edge
+2,054 ps after its rising one, so the two lie 188 ps apart. Group 4's
+rising edge comes 2,272 ps after group 1's, but group 1's falling edge
+comes 2,256 ps after its rising one, mostly because the line has delayed a
+falling edge 196 ps more than a rising one by tap 1, so those two lie only
+16 ps apart. At FF group 4's falling edge wraps into the next cycle 81 ps ahead
+of group 0's rising edge.
 
 A falling edge carries a group's clock tree and at most 16 latches, so few
-windows hold many events of both edges. Windows with at least 10 of each lie
-at 250 to 400 ps at FF (group 4 falling, group 0 rising), and at 400 to
-500 ps (group 2 falling, group 0 rising) and 2,800 to 2,850 ps (group 0
-falling, group 3 rising) at SS. None of them holds more than 660 events,
-and the largest count over the spans of each pair is that of the rising
-group's own busiest window, so no meeting raises the peak count. At SS,
-however, group 2's falling edge (400 to 450 ps) sets the largest current as
-built, 114.7 mA from VDD and 148.7 mA into VSS, about 200 ps before group
-0's rising edge.
+windows hold many events of both edges. Windows with at least 10 of each
+lie at 200 to 300 ps at FF (group 4 falling, group 0 rising), and at SS at
+350 to 550 ps (group 2 falling, group 0 rising), 1,300 to 1,450 ps (group 3
+falling, group 1 rising) and 3,450 to 3,600 ps (group 1 falling, group 4
+rising). The most events in one of them are 2,039, at 1,350 to 1,400 ps at
+SS, where about 100 falling cells of group 3's tree join 1,937 registers of
+group 1. The busiest window of each case holds rising events with at most
+one falling event, so no meeting raises the peak count. At SS,
+however, the meetings set the largest currents as built. Group 2's falling
+tree (573 cells) and the first 120 cells of group 0's rising tree switch at
+450 to 500 ps and draw 141.8 mA from VDD and 156.7 mA into VSS, and group
+1's falling tree with group 4's rising tree at 3,500 to 3,550 ps draws
+136.4 mA and 151.4 mA.
 
 What the stagger buys
 ---------------------
 
 With the offsets removed, the median rising edges of the five groups lie
-within 108 ps of each other at FF and 159 ps at SS, group 0 and group 3
-being the latest. As built, the stagger holds every window to about one
-group's edge. It lowers the busiest window from 6,628 to 2,974 events at FF
-and from 5,538 to 2,595 at SS (2.2 and 2.1 times). It lowers the largest
-current from VDD from 527 to 208 mA at FF (2.5 times) and from 344 to 115 mA
-at SS (3.0 times), and into VSS from 460 to 238 mA at FF and from 284 to
-149 mA at SS (1.9 times). The charge over the whole cycle is the same with
-and without the stagger, 33.5 mA from VDD at FF, so the stagger changes the
-peak current and not the static IR drop workload.
+within 12 ps of each other at FF and 29 ps at SS, group 0 being the
+earliest and group 4 the latest at both corners. As built, the stagger
+holds every window to about one group's edge. It lowers the busiest window
+from 11,011 to 3,148 events at FF and from 11,747 to 2,487 at SS (3.5 and
+4.7 times). It lowers the largest current from VDD from 962 to 229 mA at FF
+(4.2 times) and from 447 to 142 mA at SS (3.2 times), and into VSS from
+1,069 to 262 mA at FF (4.1 times) and from 586 to 157 mA at SS (3.7 times).
+The charge over the whole cycle is the same with and without the stagger,
+about 32.2 mA from VDD at FF, so the stagger changes the peak current and not the
+static IR drop workload.
 
 Running the analysis
 --------------------
 
-The make targets are listed below. make -j2 shift-power took 493 s on
-engine-25, the simulation running beside the timing sessions. Each timing
-session runs at 2 threads and holds about 5 GB, and the two corners run one
-after the other.
+The make targets are listed below. In the release run make shift-power took
+1,042 s on engine-31 with its steps one after another, 442 s for the
+simulation and 222 s and 234 s for the timing sessions at FF and SS. With
+make -j2 the simulation runs beside the timing sessions, and the whole
+analysis took 493 s on engine-25. Each timing session runs at 2 threads and
+holds about 5 GB, and the two corners run one after the other.
 
 =====================  ==============================================================
 Target                 Result
