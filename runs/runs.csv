@@ -45,3 +45,5 @@ engine-28,2026-12-25,3a0e1d6,engine,engine-27's ECO database finished again with
 engine-29a,2026-12-26,9ce6b58,engine,third attempt at the designed distribution (failure flags beside their compare trees; leaf buffers moved and one round of leaf splits after the tree; no gate on a delay cell's net; 20% slew margin at global route); first ECO form with a branch balance; clock trim; GDS and whole sign-off (FAIL: slack and clocks; setup -39.7 ps from m_axis_tready; port register skew 66.3 ps at m_axis_tlast),,,-39.7,,,0,0,121761
 engine-29,2026-12-26,a3b5a7a,engine,engine-29a's route with the ECO's second form (no branch balance; useful skew under the latest register); clock trim; GDS and whole sign-off (FAIL: slack; setup -30.0 ps at SS at 8 endpoints from m_axis_tready); clock report 603.8 ps and 130.9 ps,37281,79.81,-30.0,,2.5,0,0,121761
 engine-30,2026-12-26,a8c10f2,engine,engine-29's flow with the stream output's counters held on the m_axis_tready pin's row (at its west end) during global placement; ECO second form; clock trim (17 swaps); GDS and whole sign-off (FAIL: slack; setup -5.6 ps at SS at 3 endpoints from m_axis_tready); clock report 588.9 ps and 89.0 ps; stagger 251.0 ps at FF,37110,79.80,-5.6,,0.6,0,0,121761
+tile-15,2026-12-26,2c8ff03,tile,release run for 1.0 from an empty build (make signoff); final netlist equal to tile-13's and tile-14's; GDS and whole sign-off (PASS: 28 passed); --release PASS (29 passed),47075,55.38,3.0,,10.4,0,0,21291
+engine-31,2026-12-26,2c8ff03,engine,release run for 1.0 from an empty build (make signoff); engine-30's flow with the counters held at the east end of m_axis_tready's row; ECO second form (4 useful skew cells; 29 Vt swaps; 50 hold buffers); clock trim (18 swaps); GDS and whole sign-off (FAIL: electrical (slew 0.330 ns at 9 pins) and slack (setup -14.5 ps at SS at 4 endpoints into the BIST failure record)); clock report 585.0 ps and 89.7 ps; stagger 278.8 ps at FF; shift workload fails its result check,36363,,-14.5,,6.3,0,0,121761

@@ -7,19 +7,19 @@ sge_engine,bench_scatter_start_ns,6237.03
 sge_engine,bench_shift_end_ns,15046
 sge_engine,bench_shift_start_ns,14246
 sge_engine,bench_transposed_job_cycles,1476
-sge_engine,cell_area_um2,5334.92
+sge_engine,cell_area_um2,5267.91
 sge_engine,core_area_um2,121761
 sge_engine,die_area_um2,125054
 sge_engine,excepted_endpoints,528
 sge_engine,exceptions,20
-sge_engine,hold_slack_ns,0.000636
+sge_engine,hold_slack_ns,0.006253
 sge_engine,max_delays_ns,15.111
 sge_engine,period_ns,1.111
-sge_engine,power_mw,378.598
-sge_engine,setup_slack_ns,-0.005566
+sge_engine,power_mw,378.209
+sge_engine,setup_slack_ns,-0.014536
 sge_engine,synth_cells,27660
 sge_engine,timed_endpoints,53701
-sge_engine,wire_length_um,371309
+sge_engine,wire_length_um,366776
 sge_tile,bench_job_nonzeros_per_cycle,0.9296
 sge_tile,bench_scatter_efficiency_pct,56.83
 sge_tile,bench_scatter_end_ns,7238.04

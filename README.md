@@ -14,163 +14,142 @@ staggered shift clocks.
 ![sge_engine clock distribution](runs/sge_engine_clock.png)
 
 The picture (make clock-picture) shows the routed engine's clock
-distribution on engine-30: the trunks from the southwest corner up the west
+distribution on engine-31: the trunks from the southwest corner up the west
 strip and along the spine, the multiplexers and the stagger line where the
 trunks reach the spine, and the region trees below them.
 
 ## Status
 
-The tile signs off. tile-14, the tile rebuilt by `make signoff` from an
-empty build (commit 865a4f5), is SIGNOFF PASS with 28 checks and every
-figure equal to tile-13's, and its release bars pass (`signoff run
-signoff/sge_tile.toml --release`: SIGNOFF PASS, 29 checks). A second
-rebuild from an empty build (commit 9a82928) gave the same final netlist and
-SIGNOFF PASS again (runs/release-1.0.rst).
+Release 1.0 is commit 2c8ff03. `make signoff` rebuilt both levels from that
+commit in a clean checkout with an empty build folder (tile-15 and
+engine-31, runs/release-1.0.rst), and the hand-off views were written from
+those layouts at commit 32422c2, whose changes touch only the hand-off
+scripts and documents.
 
-The engine does not sign off, by one class. engine-30 (commit a8c10f2) is
-the current flow's engine: the designed top clock distribution in its third
-attempt, one post-route ECO pass and the clock trim. Its sign-off fails
-slack only: setup at SS misses by 5.6 ps at 3 endpoints, m_axis_tready into
-the stream output's remaining count (signoff/pending). Hold, clocks,
-electrical, routing, DRC and LVS pass. Its own clock report (insertion
-delay 588.9 ps, skew 89.0 ps), stagger spacing at FF and SS and the other
-checks on the final layout pass, all but flat timing, which misses setup
-on the same paths (runs/engine-30.rst). engine-29, the same flow without
-the counters' placement hook, missed setup by 30.0 ps and the clock report
-(runs/engine-29.rst). Release 1.0 has not been named.
+The tile signs off: SIGNOFF PASS with 28 checks, and its release bars pass
+(29 checks). Its final netlist is byte-equal to tile-13's and tile-14's.
 
-The last engine that signed off, engine-25 (SIGNOFF PASS, commit f93cf36),
-was built on the first pass's clock tree, which the flow no longer builds,
-and missed insertion delay (864.1 ps) and skew (231.3 ps)
-(runs/history.rst).
+The engine does not sign off. Its sign-off fails by two classes, setup at
+SS (-14.5 ps at 4 endpoints in the BIST failure record) and slew (9 pins
+over 0.32 ns at SS on one net of the output buffer's write data), and its
+shift workload fails on the final netlist through a design fault found in
+this run (below). Hold (+6.3 ps at FF), clocks, IR drop, routing, DRC and
+LVS pass, as do the clock report, the stagger spacing, the chain shift and
+the other checks on the final layout. engine-30, the run before it, missed
+setup by 5.6 ps alone (runs/engine-30.rst), and engine-25, on the first
+pass's clock tree, is the last engine that signed off (runs/history.rst).
 
 ### Targets
 
 Figures at SS (0.63 V, 100 C, 5% derate) unless a corner is named, from
-the run named in each row: engine-30 at commit a8c10f2, tile-14 at 865a4f5,
-engine-27 and engine-28 at 865a4f5 and 3a0e1d6. runs/runs.csv and
-runs/signoff.csv hold the runs' figures, and runs/ a record of each run.
-The netlist simulations and the chain file were not run again on
-engine-30; their rows name the engine they ran on.
+the release run at commit 2c8ff03: engine-31 and tile-15. runs/runs.csv
+and runs/signoff.csv hold the runs' figures, and runs/ a record of each
+run.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Scatter rate, slowest tile | at least 2.2 nonzeros per cycle | 2.273 | bench workload, engine-30 sign-off, a8c10f2 |
-| Job-to-job rate | reported only | 0.930 nonzeros per cycle | bench workload, engine-30 sign-off, a8c10f2 |
-| Testbench and coverage | every run passes; 90% lines and branches | every run passes; coverage check passes at both levels | engine-30 (a8c10f2) and tile-14 (865a4f5) sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control | engine 27 of 30 and 19 of 20, tile 28 of 30 and 15 of 20 | engine-30 (a8c10f2) and tile-14 (865a4f5) sign-off |
-| Tile sign-off, whole run | every check passes | SIGNOFF PASS, 28 checks | tile-14, 865a4f5 (equal to tile-13) |
-| Tile slack, four modes | not negative | setup +3.0 ps at SS, hold +10.4 ps at FF | tile-14 sign-off |
-| Tile clocks | sign-off's clock checks | latency 202.6 ps, skew 41.4 ps, clock slew 44.0 ps at TT | tile-14 sign-off |
-| Tile IR drop | 3% at 1.25 times each workload | 0.227% functional (88.7 mW), 0.066% shift (25.0 mW) | tile-14 sign-off and shift run |
-| Engine sign-off, whole run | every check passes | SIGNOFF FAIL: slack open (setup), every other class passes | engine-30, a8c10f2 |
-| Engine setup slack | not negative | -5.6 ps in func and mbist, 3 endpoints from m_axis_tready | engine-30 sign-off |
-| Engine hold slack | not negative, SS and FF | +0.6 ps at FF (every mode passes) | engine-30 sign-off |
-| Engine clock slew at TT | at most 60 ps | 55.4 ps | engine-30 sign-off |
-| Engine slew | 0.32 ns | passes | engine-30 sign-off |
-| Engine port register skew | 5% of the period (55.6 ps) | 38.3 ps | engine-30 sign-off |
-| Engine gate simulation | every run on both netlists | 24 of 24 | engine-30 sign-off |
-| Engine DRC, LVS, routing | pass | pass (DRC deck on 256 of 1,276 windows) | engine-30 sign-off |
-| Engine IR drop | 3% at 1.25 times each workload | 1.811% functional (378.6 mW), 0.771% shift (114.6 mW) | engine-30 sign-off and shift run |
-| core_clk insertion delay | at most 595 ps | 588.9 ps at u_stream_out.m_axis_tlast; the tiles' latest registers at 570.4 to 579.1 ps; the output buffer's macro clock pin at 605.0 ps, behind the ECO's useful skew (the limit counts flops) | clock-report, engine-30 |
-| Skew across the hierarchy | at most 100 ps | 89.0 ps (499.9 to 588.9 ps) | clock-report, engine-30 |
-| Stagger spacing, rising edges | at least 250 ps, FF and SS, group 4 to group 0 included | FF 251.0 ps between the top and tile 0, 280.5 to 304.9 ps between the tiles, 2,186.6 ps from group 4 to group 0; SS 521.5 ps at the least | stagger-spacing, stagger-spacing-ss, engine-30 |
-| Flat timing, four modes, SS and FF | not negative | setup -11.9 ps at SS in func and mbist (6 endpoints, all from m_axis_tready); hold +0.6 ps at FF; shift and capture pass at SS and FF | flat-timing, engine-30 |
-| SLVT share | at most 28% a level | tile 5.93%, top 6.40% | check-vt, engine-30 and tile-14 |
-| Chain shift and four-state reset on the final netlists | pass | pass at FF and SS, 16 chains; reset pass | make netsim, engine-27 (not run on engine-30) |
-| Chain file against the scan description and netlist trace | no difference | 30,152 elements agree | scan-chains-compare, engine-28 (not run on engine-30) |
-| scan_en settle at SS and FF | reported | 824.3 and 575.7 ps | scan-enable-settle, engine-30 |
-| Scan chains | 16, lengths within 5% | 1,880 or 1,881 flops | scan-chains, engine-30 |
-| Cell count | about 120,000 | 37,110 at the top without taps and fill (5,860 hold buffers), 47,075 a tile, 225,410 in all; 191,232 as sign-off counts all levels | engine-30 and tile-14 |
+| Scatter rate, slowest tile | at least 2.2 nonzeros per cycle | 2.273 | bench workload, engine-31 sign-off |
+| Job-to-job rate | reported only | 0.930 nonzeros per cycle | bench workload, engine-31 sign-off |
+| Testbench and coverage | every run passes; 90% lines and branches | every run passes; 100% lines and branches at both levels | engine-31 and tile-15 sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control | engine 27 of 30 and 19 of 20, tile 28 of 30 and 15 of 20 | engine-31 and tile-15 sign-off |
+| Tile sign-off, whole run | every check passes | SIGNOFF PASS, 28 checks; release bars pass, 29 | tile-15 |
+| Tile slack, four modes | not negative | setup +3.0 ps at SS, hold +10.4 ps at FF | tile-15 sign-off |
+| Tile clocks | sign-off's clock checks | port register skew 15.8 ps (mean 202.6 ps), clock slew 44.0 ps at TT | tile-15 sign-off |
+| Tile IR drop | at most 0.4% (0.5% at 1.25 times each workload) | 0.227% functional (88.7 mW), 0.066% shift (25.0 mW) | tile-15 sign-off and shift run |
+| Engine sign-off, whole run | every check passes | SIGNOFF FAIL, 27 checks passed; slack and electrical fail | engine-31 |
+| Engine setup slack | not negative | -14.5 ps in func and mbist, 4 endpoints, u_bist.fold_tile[1] into the failure record | engine-31 sign-off |
+| Engine hold slack | not negative, SS and FF | +6.3 ps at FF, every mode | engine-31 sign-off |
+| Engine slew | 0.32 ns | 0.330 ns at SS (9 pins), 0.341 ns at FF (19 pins), one net of the output buffer's write data | engine-31 sign-off |
+| Engine clock slew at TT | at most 60 ps | 53.5 ps | engine-31 sign-off |
+| Engine port register skew | 5% of the period (55.6 ps) | 26.3 ps | engine-31 sign-off |
+| Engine gate simulation | every run on both netlists | 24 of 24 | engine-31 sign-off |
+| Engine DRC, LVS, routing | pass | pass | engine-31 sign-off |
+| Engine IR drop, function | at most 2% (2.5% at 1.25 times the workload) | 1.547% (378.2 mW) | engine-31 sign-off |
+| Engine IR drop, shift | at most 2% at the shift workload | not measured: the workload fails its result check on the final netlist (engine-30: 0.771%, 114.6 mW) | engine-31 shift run |
+| core_clk insertion delay | at most 595 ps | 585.0 ps at u_bist.record_address[5] | clock-report, engine-31 |
+| Skew across the hierarchy | at most 100 ps | 89.7 ps (495.3 to 585.0 ps) | clock-report, engine-31 |
+| Stagger spacing, rising edges | at least 250 ps, FF and SS, group 4 to group 0 included | FF 278.8 ps between the top and tile 0, 287.7 to 303.5 ps between the tiles, 2,176.4 ps from group 4 to group 0; SS 519.8 ps at the least | stagger-spacing, stagger-spacing-ss, engine-31 |
+| Flat timing, four modes, SS and FF | not negative | setup -14.5 ps at SS in func and mbist (4 endpoints, the BIST failure record, as at sign-off); hold +6.3 ps at FF; shift and capture pass at SS and FF | flat-timing, engine-31 |
+| SLVT share | at most 28% a level | tile 5.93%, top 6.40% | check-vt, engine-31 |
+| Chain shift and four-state reset on the final netlists | pass | pass at FF and SS, 16 chains; reset pass | make netsim, engine-31 |
+| Chain file against the scan description and netlist trace | no difference | 30,152 elements agree | scan-chains-compare, engine-31 |
+| scan_en settle at SS and FF | reported | 880.0 and 598.7 ps | scan-enable-settle, engine-31 |
+| Scan chains | 16, lengths within 5% | 1,880 or 1,881 flops | scan-chains, engine-31 |
+| Liberty views against flat timing | within 10 ps | every arc within 10 ps at SS and FF, 2,472 a corner, the worst 2.3 ps at SS and 1.9 ps at FF; early clock-to-output against the early views | handoff-check, engine-31 |
+| Cell count | about 120,000 | 36,363 at the top without taps, fill and macros (5,260 hold buffers), 47,075 a tile | engine-31 and tile-15 |
 | SRAM macros | 47 | 47 | design |
 
 ### What is closed and what is open
 
-Closed: the specification, the interface and the design review table (rows
-1 to 16); the reference and cycle models; the RTL, frozen at 91f1037 with
-one later change (f78e54f, a crossings failure); the testbench, its mutants
-and coverage, in CI; constraints for the four modes at both levels; scan
-insertion and stitching; the tile through GDS and its whole sign-off in
-function and shift; the designed top clock distribution (trunks, taps,
-regions and balancing, specification section "Clock distribution"), whose
-insertion delay, skew across the hierarchy and stagger spacing meet their
-limits on engine-30; the project's checks, each with a planted-fault input;
-the hand-off views (make handoff) and the script that compares the Liberty
-with flat timing (make handoff-check); the chain file, scan_en settle time
-and shift power analysis; `make signoff`.
+Closed: the specification, the interface and the design review table; the
+reference and cycle models; the RTL, frozen at 91f1037 with one later
+change (f78e54f); the testbench, its mutants and coverage, in CI;
+constraints for the four modes at both levels; scan insertion and
+stitching; the tile through GDS and its whole sign-off in function and
+shift; the designed top clock distribution, whose insertion delay, skew
+across the hierarchy and stagger spacing meet their limits; the project's
+checks, each with a planted-fault input; the hand-off views with early and
+late Liberty (make handoff, handoff-check); the chain file, scan_en settle
+time and shift power analysis; `make signoff`; release 1.0.
 
-Open, the first three in signoff/pending with their figures:
+Open, each in signoff/pending with its figure:
 
-- the engine's setup at SS, -5.6 ps at 3 endpoints from m_axis_tready into
-  the stream output's remaining count on engine-30. The placement hook that
-  holds those counters beside the pin orders the rows by height alone and
-  put them at the west end of the pin's row, about 400 um from the pin; the
-  fix is to order the rows by their distance from the pin in x as well;
-- flat timing, which misses on the same paths (setup -11.9 ps at SS at 6
-  endpoints, from flat timing's port reference);
-- the engine's Liberty against flat timing at the ports (make handoff-check
-  on engine-28; the views were not written again on engine-30): every
-  setup, hold and late arc agrees within 10 ps, but the views carry one
-  clock-to-output arc, the late one, so the early clock-to-output that the
-  chip's hold sees is 17.9 to 71.6 ps earlier flat than the view gives at
-  SS (9.5 to 37.2 ps at FF);
-- the netlist simulations, chain file, shift power analysis and hand-off
-  views on engine-30's layout, which were run on engine-27 and engine-28
-  only;
-- the cell count, about 1.9 times the plan's 120,000 (1.6 as sign-off
-  counts; the tile's 38 FP32 adders and the hold buffers; runs/lanes.rst);
-- release 1.0.
+- the engine's setup at SS, -14.5 ps at 4 endpoints into the BIST failure
+  record in the west strip. The post-route ECO closed these paths on the
+  route's extraction, and the clock trim, which runs after it and judges
+  arrivals only, then made the west strip's branch about 20 ps earlier;
+- the engine's slew, 9 pins over 0.32 ns at SS on one buffer's net of 64
+  loads in the output buffer's write data multiplexer, which the ECO leaves
+  because its driver lies near;
+- the shift workload on the final netlist (power and IR drop in shift at
+  the engine), which fails its result check at bench seed 3 through the
+  macro hold fault below;
+- flat timing, which misses setup on the same paths (-14.5 ps at SS at 4
+  endpoints);
+- the cell count, about 1.9 times the plan's 120,000 (runs/lanes.rst).
 
 ## Known weaknesses
 
 Found by runs, probes or reasoning.
 
-- Setup at SS from m_axis_tready is the one sign-off miss (above). Hold at
-  FF is +0.6 ps on engine-30, positive but under the 5 ps that the flow's
-  repair aims for (HOLD_SLACK_MARGIN 12 ps at the tree, 10 ps in the ECO).
-- The east strip's region tree (1,120 sinks) reads about 50 ps earlier on
-  the route's extraction than on the global route's estimate; the clock
-  trim makes up for it with Vt swaps of the east strip's root and upper
-  buffers and of the latest branches' delay cells (17 swaps on engine-30),
-  but when the latest and the earliest register are in one branch it
-  speeds or slows that branch as a whole (engine-29: skew 130.9 ps).
+- The macro hold that keeps the SRAMs disabled after a scan shift clears on
+  u_clocking.core_rst, which is a scan flop. When the shift leaves it at 1,
+  the hold clears at the first functional edge, before the reset has
+  reached the BIST, and the BIST writes its first March element into the
+  vector buffer with the data that the shift left in it. Loaded weights or
+  vectors are then lost across a shift and reset. The tile's hold has the
+  same fault. Found on engine-31's shift workload (22 beats of Y0 wrong at
+  seed 3; engine-30's netlist fails at seed 2); the RTL bench cannot show
+  it, since the RTL has no chains. It needs an RTL change.
+- The clock trim runs after the post-route ECO and judges arrivals only,
+  so its swaps can undo the ECO's setup repair (engine-31).
+- Hold at FF is +6.3 ps on engine-31, inside the 5 ps that the flow aims to
+  keep, with 5,260 hold buffers at the top.
 - The ECO's useful skew delays SRAM clock pins too, bounded by the latest
-  register's arrival at the time of the pass: on engine-30 the output
-  buffer's macro clock pin came at 605.0 ps at SS, later than every flop
-  (588.9 ps), and the clock report's insertion limit counts flops only.
-- The ECO's clock pin buffers, at register clock pins over 62 ps of slew at
-  SS, put those registers one buffer after their leaf: on engine-29 the
-  latest register and the stagger pair 0-1 both came from one of them.
-- Leaf splits after the tree put a buffer level on some of a gate's leaves
-  and not others; the reduction's gates in tile 2's column, whose registers
-  stand along the spine and in the east strip, spread their registers the
-  most.
+  register's arrival at the time of the pass, and the clock report's
+  insertion limit counts flops only.
 - The branches are balanced on placement estimates with the tile's tree
-  entered as fixed figures (169 ps early mean, 187 to 233 ps late span from
-  its clock pin, tile-13); a tile hardened again needs them measured again.
-- The Liberty views carry late clock-to-output arcs only, so a chip timed
-  with them sees the engine's outputs change later than they do (make
-  handoff-check on engine-28).
+  entered as fixed figures (tile-13); a tile hardened again needs them
+  measured again.
 - Flat timing counts core_clk port budgets from the register nearest the
   mean of every register it sees, the tiles' included; sign-off and the
   chip count from the top level's registers alone (specification, section
   "Port timing reference").
+- The early Liberty views take each clock-to-output delay from the earliest
+  arrival at the view's own reference load and slew, and keep the late
+  view's transition tables.
 - Pointer tables that break the column rule give undefined results with no
   status flag (interface, section on the input stream).
-- Four mutants of sign-off's draw survive the RTL bench: a scan output and a
-  stagger line node that are empty in the RTL, where the tiles' scan
-  outputs are tied low (only the chain shift on the final netlists reaches
-  them), the output buffer's macro enable while idle, which changes
-  m_axis_tdata only while m_axis_tvalid is low, and a bit of tile 0's
+- Three mutants of sign-off's draw survive the engine's RTL bench (a scan
+  output and a stagger line node that are empty in the RTL, where only the
+  chain shift on the final netlists reaches them, and the output buffer's
+  macro enable while idle), and one of the control draw (a bit of tile 0's
   round-robin pointer, which changes only the grant order that the
-  interface leaves free.
-- scan_en needs about one core_clk period to settle at SS (824.3 ps on
-  engine-30), so the tester stretches the shift cycle in which it changes.
+  interface leaves free).
+- scan_en needs most of a core_clk period to settle at SS (880.0 ps on
+  engine-31), so the tester stretches the shift cycle in which it changes.
 - The top waits a fixed 8 cycles after a BIST start and 15 after a reset or
   BIST before reading tile status; both rest on the tile's port latency.
-- The reduction writes the output buffer's data register while the macro
-  captures the previous word, so it relies on hold repair at the macro's
-  inputs.
 - The trunks keep the default width (the kit's width table allows no double
   width on M4 to M7) and route on M4 to M7 with twice the spacing.
 - No ATPG was run and fault coverage is not measured.
@@ -230,9 +209,9 @@ products go to build/, which may be a link to a cache folder.
 | make handoff, handoff-check | The hand-off views with their manifest; the engine's Liberty against flat timing at the ports |
 | make synth-units, unit-cells | Cells by unit from hierarchical synthesis of both levels (runs/lanes.rst) |
 
-On this machine (15 cores, 8 threads a run) the tile took 57 to 80 minutes
-from synthesis to its views (runs/release-1.0.rst), and the engine about 90
-more to GDS from its floorplan on engine-30: placement 7 minutes, the tree
-4, global routing 4, detailed routing 42, the post-route ECO 26 and the
-finish 5; the tile's sign-off took 21 to 30 minutes and the engine's 40 to
-50.
+On this machine (15 cores, 8 threads a run) the release run's tile took 71
+minutes from synthesis to GDS and 2 more for its views, and the engine 97
+minutes from synthesis to GDS: placement 8 minutes, the tree 4, global
+routing 4, detailed routing 47, the post-route ECO 26 and the clock trim
+and finish 5. The tile's sign-off took 26 minutes and the engine's 54
+(runs/release-1.0.rst).
