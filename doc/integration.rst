@@ -28,10 +28,13 @@ Deliverables
 
 The engine is handed to chip integration as the set of views listed below,
 which make handoff writes into build/handoff/ from the final layouts of both
-levels. The figures in this section come from engine-25 and tile-13. The file build/handoff/MANIFEST, which scripts/handoff.py
-generates, lists every file with the layout and the commit that made it, its
-size and its SHA-256 checksum, and says whether each level's database is the
-one that sign-off read. None of these files is committed. The repository holds
+levels. The figures in this section come from the hand-off of engine-31 and
+tile-15, which make handoff wrote in the release run's clone at commit
+32422c2, after the early views of commit d83520c. The file
+build/handoff/MANIFEST, which scripts/handoff.py generates, lists every file
+with the layout and the commit that made it, its size and its SHA-256
+checksum, and says whether each level's database is the one that sign-off
+read. For engine-31 it lists 28 files. None of these files is committed. The repository holds
 the scripts and constraints that make them, and a new layout is handed off by
 running the same target with its names (HANDOFF_ENGINE_LAYOUT and
 HANDOFF_TILE_LAYOUT).
@@ -75,8 +78,8 @@ took the early view's delay for its hold check and the late view's for its
 setup check. The two files differ only in the delay tables, so transitions,
 setup, hold and clock insertion are the late view's in both.
 
-The flow's GDS step already merges the tile into the engine. The check finds
-sge_tile placed four times, with the same geometry, labels and placements in
+The flow's GDS step already merges the tile into the engine. On engine-31
+the check finds sge_tile placed four times, with the same geometry, labels and placements in
 each of its 164 cells as the tile's own GDS. It merges the tile's GDS into a
 copy of the engine's where that is not so (make handoff-layout-selftest shows
 it doing this). In the flow's merged file, 153 of the standard and via cells
@@ -87,16 +90,17 @@ replaced by the SRAM vendor's layout.
 
 The abstract has the 668 signal pins on M4 and M5 as placed in the layout
 (section 2.3), and obstructions over the whole core on M1 to M9 and on the
-four threshold-voltage implant layers. The VDD and VSS pins are the 43 M9
-straps of each net. The M8 straps are not pins and lie under the M8
-obstruction, and the M9 obstruction also covers the M9 pins, so a chip router
-sees the bump layer's straps as blocked. make handoff reports both and fails
-on the missing M8 pins until the flow writes them.
+four threshold-voltage implant layers. The VDD and VSS pins are the
+engine's straps on M8 and M9, 27 VDD and 28 VSS straps on M8 and 43 of each
+net on M9. Every one of these 141 pin shapes lies under the obstruction of
+its own layer, so a chip router sees the supply straps as blocked. make
+handoff checks the abstract against the layout's pins and straps
+(reports/lef_check.txt), and on engine-31 all 15 of its checks pass.
 
 The kit has a single RC corner, so the SS, TT and FF parasitics of a level
 are one extraction (OpenRCX with the platform's rcx_patterns.rules), copied
 once per corner. Sign-off's extraction is used where sign-off read the same
-database, which is the case for engine-25 and tile-13. Otherwise the flow's
+database, which is the case for engine-31 and tile-15. Otherwise the flow's
 own 6_final.spef is used and MANIFEST says so.
 
 Every constraints file sources /opt/signoff/sdc.tcl for its reference points
@@ -119,11 +123,12 @@ Corner  Standard cells                             Macros
 ======  =========================================  ==============================================
 SS      LVT and SLVT, SS NLDM                      fakeram_256x64 and fakeram7_256x256 (typical
 TT      LVT and SLVT, TT NLDM                      views only), and the tile's view of the same
-FF      LVT and SLVT, FF NLDM                      corner from tile-13 (sge_tile_slow.lib,
+FF      LVT and SLVT, FF NLDM                      corner from tile-15 (sge_tile_slow.lib,
                                                    sge_tile_typ.lib, sge_tile_fast.lib)
 ======  =========================================  ==============================================
 
-The arcs of each view are listed below.
+The arcs of each view are listed below, with the counts of engine-31's
+views.
 
 ==============================  =====  ==========================================================
 Arc                             Count  Content
@@ -151,50 +156,51 @@ Comparison with flat timing
 ---------------------------
 
 make handoff-check times the engine flat in func mode at SS and FF and sets
-every arc of the slow and fast views against it (scripts/port_timing.tcl and
-scripts/compare_port_timing.py). The flat run loads both levels' netlists
-and parasitics from build/handoff/ as the project's flat timing does. It
-leaves out the port budgets and the driving cell and removes the derates, as
-the views do, and keeps the 5 fF output load, which the comparison adds to
-each output pin's own capacitance as a chip's timing run does. Setup and hold
-are reckoned as write_timing_model reckons them, from the data delay from
-the port, the capture clock's latency and the register's own setup or hold
-time.
+every arc of the slow and fast views, late and early, against it
+(scripts/port_timing.tcl and scripts/compare_port_timing.py). The flat run
+loads both levels' netlists and parasitics from build/handoff/ as the
+project's flat timing does. It leaves out the port budgets and the driving
+cell and removes the derates, as the views do, and keeps the 5 fF output
+load, which the comparison adds to each output pin's own capacitance as a
+chip's timing run does. Setup and hold are reckoned as write_timing_model
+reckons them, from the data delay from the port, the capture clock's latency
+and the register's own setup or hold time.
 
 Every arc must agree within 10 ps either way, 0.9% of the core_clk period.
 The check fails on an arc outside that tolerance, on an arc that the view
 lacks or that flat timing does not have, and on any line of the view that
-its reader or OpenSTA cannot read. Its planted faults (a setup arc scaled by
-5%, a setup arc removed and a hold arc given a condition) each fail it by
-name (make handoff-check-selftest).
+its reader or OpenSTA cannot read. make handoff-check-selftest plants four
+faults, a setup arc scaled by 5%, a setup arc removed and a hold arc given a
+condition in the late view, and an early clock-to-output arc made 40 ps
+later in the early view. Each failed the check by name when the self-test
+was last run, on engine-30. It was not run on engine-31.
 
-The results on engine-25 are listed below. A difference is the view's figure
-less the flat one, and an early clock-to-output is the view's delay against
-the earliest flat arrival.
+The results on engine-31 with tile-15 are listed below, from make
+handoff-check on the release run's hand-off. A difference is the view's
+figure less the flat one. A late arc is taken from the late view against
+the latest flat arrival, and an early clock-to-output from the early view
+against the earliest flat arrival.
 
 =============================  =====  ==========  ==========  ==========  ================
 Arcs                           Count  Worst, SS   Worst, FF   Outside,    Worst port
                                       (ps)        (ps)        SS and FF
 =============================  =====  ==========  ==========  ==========  ================
-Setup                          624    +0.01       0.00        0 and 0     s_axis_tdata
-Hold                           616    -0.01       -0.01       0 and 0     s_axis_tdata
-Clock-to-output, late          2      -13.8       -14.1       2 and 2     m_axis_tvalid
-Clock-to-output, late          610    -1.7        -1.4        0 and 0     m_axis_tdata
-Input-to-output, late          8      -13.8       -14.1       4 and 4     m_axis_tvalid
-Clock-to-output, early         612    +76.7       +43.1       612 and     s_axil_rvalid
-                                                              610
+Setup                          624    0.00        -0.01       0 and 0     s_axis_tdata
+Hold                           616    0.00        +0.01       0 and 0     s_axil_wvalid
+Clock-to-output, late          612    -2.3        -1.9        0 and 0     mbist_done
+Input-to-output, late          8      -1.0        -1.0        0 and 0     s_axis_tready
+Clock-to-output, early         612    -2.3        -1.9        0 and 0     mbist_done
 =============================  =====  ==========  ==========  ==========  ================
 
-The views therefore fail the comparison at both corners. Setup and hold at
-every input agree to 0.01 ps. Late clock-to-output agrees within 1.7 ps
-except at m_axis_tvalid, where the view is 13.8 ps early at SS and 14.1 ps
-at FF. That output's pin carries 35.2 fF of the engine's own wire, against
-4.8 fF or less at every other output. The cause was not analysed further,
-and a chip timing m_axis_tvalid from the view must allow for those 14 ps.
-The early edge of every output arrives sooner than the view's single delay,
-by 19.6 to 76.7 ps at SS (s_axil_rvalid the most) and up to 43.1 ps at FF.
-Until the views carry an early delay, the chip's hold on the engine's
-outputs must be timed against the flat netlists or with that margin.
+The views therefore pass the comparison at both corners, all 2,472 arcs
+within the tolerance. Setup and hold at every input agree to 0.01 ps. Every
+clock-to-output and input-to-output delay of the views is 0.1 to 2.3 ps
+shorter than flat timing's, so a chip's setup check at a register fed by an
+engine output is optimistic by at most 2.3 ps. m_axis_tvalid, whose late arc
+was 13.8 ps early in engine-25's views, now agrees within 0.6 ps. The eight
+early input-to-output delays, from core_rst_n and cfg_rst_n, are not
+compared, since flat timing has no early path from the resets, and the eight
+clock insertion values are not compared either.
 
 TT was not compared, and the views of the other modes were not written.
 
@@ -434,28 +440,33 @@ README's targets table with their run.
 
 The top's registers are balanced to the tiles' registers, so a chip that
 clocks the engine sees one insertion delay for the whole block. The
-arrivals on engine-30 (make clock-report and clock-report-corners, flat,
-with sign-off's extraction, late arrivals with the 5% derate) are listed
-below in ps from the core_clk edge at the port. They meet the limits at SS.
+arrivals on engine-31 with tile-15 are listed below in ps from the core_clk
+edge at the port. They come from make clock-report in the release run's
+checks and make clock-report-corners after it, flat, with sign-off's
+extraction and late arrivals with the 5% derate. They meet the limits at SS.
 
 ======  ===========  ==========  ==========  ====================  ===========
 Corner  Earliest     Latest      Skew        Tiles' registers      SRAM clocks
 ======  ===========  ==========  ==========  ====================  ===========
-SS      499.9        588.9       89.0        525.0 to 579.1        551.8-605.0
-TT      397.8        474.2       76.4        413.1 to 454.6        433.4-478.0
-FF      340.4        415.9       75.5        348.3 to 387.2        363.0-409.5
+SS      495.3        585.0       89.7        525.6 to 576.9        526.9-577.3
+TT      391.0        455.2       64.1        414.4 to 455.2        410.3-456.6
+FF      331.9        390.5       58.7        349.8 to 390.5        345.8-391.8
 ======  ===========  ==========  ==========  ====================  ===========
 
-The latest register at SS is the stream output's m_axis_tlast register,
-and at TT and FF a skid register of the stream output; the earliest is a
-reduction register of
-the top at every corner. The latest SRAM clock pin, the output buffer's,
-comes after every flop at SS (605.0 ps), behind the ECO's useful skew; the
-clock report's limits count flops.
+The latest register at SS is u_bist.record_address[5] in the top, and at TT
+and FF a tile register (u_tile3's u_walker.history_row[1][20] at TT and
+u_tile2's u_accumulator.g_bank[0].u_bank.u_add.s2_exp_exact[4] at FF). The
+earliest is a reduction register of the top at SS and TT and
+u_sequencer.queue_tail[0] at FF. The latest SRAM clock pin is a tile's
+pointer memory at every corner. At SS it comes 7.7 ps before the latest
+flop, and at TT and FF 1.4 ps and 1.3 ps after it. The clock report's
+limits count flops.
 
 Port budgets count from the mean clock arrival at the top level's
 registers, midway between early and late, which is the reference to balance
-to (section 8.2).
+to (section 8.2). On engine-31 sign-off puts this reference at 496.5 ps at
+SS, 391.6 ps at TT and 334.3 ps at FF. The 809 core_clk port registers lie
+within 26.3 ps of it at SS, against the limit of 55.6 ps.
 
 At both levels the flow prepares the tree in flow/scripts/pre_cts.tcl. The
 SRAM clock pins leave the clock nets, so the tree builder makes no macro
@@ -1441,10 +1452,10 @@ their figures and runs, and what is closed and open.
   which a BUFx10 cell drives to 64 gates of the output buffer's macro write
   data. Hold at FF is +6.3 ps, and every other sign-off class passes. The
   clock report and the stagger spacing meet their limits (sections 3.3 and
-  5.3). The last
-  engine that signed off, engine-25, was built on the first pass's clock
-  tree, which the flow no longer builds, and missed insertion delay and
-  skew. The tile signs off (tile-15, SIGNOFF PASS with 28 checks).
+  5.3). The last engine that signed off, engine-25, was built on the first
+  pass's clock tree, which the flow no longer builds, and missed insertion
+  delay and skew. The tile signs off (tile-15, SIGNOFF PASS with 28
+  checks).
 - The shift workload's simulation fails on engine-31's final netlist
   (section 2.5), so the engine's shift power and IR drop were not signed off
   on the release layout. Its last figures are those of engine-30, 0.771% of
@@ -1466,11 +1477,13 @@ their figures and runs, and what is closed and open.
   the netlists. The shift through every chain and the four-state reset run on
   the final netlists are make netsim.
 - No ATPG was run, and fault coverage is not measured.
-- The engine's Liberty views carry late clock-to-output arcs only. On
-  engine-28 every setup, hold and late arc agreed with flat timing within
-  the 10 ps of section 1.3, and the early clock-to-output was 17.9 to
-  71.6 ps earlier flat than the views give at SS (9.5 to 37.2 ps at FF),
-  so the chip's hold checks at the engine's outputs need that margin.
+- write_timing_model gives each arc its late delay only, so a chip's hold
+  checks at the engine's outputs must read the early view of the same
+  corner (section 1.2). The late view alone was 17.4 to 73.4 ps late against
+  the earliest flat arrival at SS on engine-30, the last layout measured
+  that way. On engine-31 both views agree with flat timing within 2.3 ps at
+  SS and FF (section 1.3). TT was not compared, and only func mode has
+  views.
 - Flat timing counts the core_clk port budgets from the register nearest
   the mean arrival of every register it sees, the tiles' included, while
   sign-off and the chip count from the top level's registers alone
