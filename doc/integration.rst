@@ -34,10 +34,10 @@ tile-15, which make handoff wrote in the release run's clone at commit
 build/handoff/MANIFEST, which scripts/handoff.py generates, lists every file
 with the layout and the commit that made it, its size and its SHA-256
 checksum, and says whether each level's database is the one that sign-off
-read. For engine-31 it lists 28 files. None of these files is committed. The repository holds
-the scripts and constraints that make them, and a new layout is handed off by
-running the same target with its names (HANDOFF_ENGINE_LAYOUT and
-HANDOFF_TILE_LAYOUT).
+read. For engine-31 it lists 28 files. None of these files is committed. The
+repository holds the scripts and constraints that make them, and a new
+layout is handed off by running the same target with its names
+(HANDOFF_ENGINE_LAYOUT and HANDOFF_TILE_LAYOUT).
 
 Views
 -----
@@ -79,14 +79,15 @@ setup check. The two files differ only in the delay tables, so transitions,
 setup, hold and clock insertion are the late view's in both.
 
 The flow's GDS step already merges the tile into the engine. On engine-31
-the check finds sge_tile placed four times, with the same geometry, labels and placements in
-each of its 164 cells as the tile's own GDS. It merges the tile's GDS into a
-copy of the engine's where that is not so (make handoff-layout-selftest shows
-it doing this). In the flow's merged file, 153 of the standard and via cells
-under the tile hold each of their shapes twice, with unchanged geometry. The
-five SRAM macros (fakeram7_256x256, fakeram_256x64 and the tile's three) are
-abstracts with no layout of their own, so their cells are empty and must be
-replaced by the SRAM vendor's layout.
+the check finds sge_tile placed four times, with the same geometry, labels
+and placements in each of its 164 cells as the tile's own GDS. It merges the
+tile's GDS into a copy of the engine's where that is not so (make
+handoff-layout-selftest shows it doing this). In the flow's merged file, 153
+of the standard and via cells under the tile hold each of their shapes
+twice, with unchanged geometry. The five SRAM macros (fakeram7_256x256,
+fakeram_256x64 and the tile's three) are abstracts with no layout of their
+own, so their cells are empty and must be replaced by the SRAM vendor's
+layout.
 
 The abstract has the 668 signal pins on M4 and M5 as placed in the layout
 (section 2.3), and obstructions over the whole core on M1 to M9 and on the
@@ -147,10 +148,10 @@ timing adds. write_timing_model writes one delay for each arc, the late one.
 The early views take each clock-to-output and input-to-output delay from the
 earliest arrival that the same session measures at the output, so a chip's
 hold check at a register fed by an engine output must read the early view.
-The views must be timed with propagated clocks. With ideal clocks,
-OpenSTA took the view's clock tree path off each clock-to-output delay in a
-trial with the slow view. VDD
-and VSS appear in the views as signal inputs without arcs.
+The views must be timed with propagated clocks. With ideal clocks, OpenSTA
+took the view's clock tree path off each clock-to-output delay in a trial
+with the slow view. VDD and VSS appear in the views as signal inputs without
+arcs.
 
 Comparison with flat timing
 ---------------------------
@@ -598,11 +599,11 @@ from the last shift edge to the first capture edge at the ports. The
 specification asks the tester to stretch the shift cycle in which scan_en
 changes by at least 1.1 ns, to 5.1 ns, which leaves 0.46 ns of margin at SS.
 At FF the change fits in an unstretched 4 ns cycle, with 2.72 ns needed
-(2,117.3 ps and 598.7 ps). These sums count
-from the ports and ignore the capture clock's own insertion delay, so they
-err on the safe side. The last group's edge comes later than the
-specification's estimate of about 3.3 ns, and the settle time is shorter than
-the one core_clk period (1.111 ns) that the flow constraints give scan_en.
+(2,117.3 ps and 598.7 ps). These sums count from the ports and ignore the
+capture clock's own insertion delay, so they err on the safe side. The last
+group's edge comes later than the specification's estimate of about 3.3 ns,
+and the settle time is shorter than the one core_clk period (1.111 ns) that
+the flow constraints give scan_en.
 
 The files set no level for the resets and mbist_start during a scan test. In
 capture the synchronizers stay in the path and are clocked by the capture
@@ -658,8 +659,9 @@ Lengths and inversions
 ----------------------
 
 The chain lengths below were traced on the final databases of engine-31 and
-tile-15 (make scan-chains in the release run). A length counts the scan flops and the retiming
-flop, and not the lockup latches, which add no shift cycle.
+tile-15 (make scan-chains in the release run). A length counts the scan
+flops and the retiming flop, and not the lockup latches, which add no shift
+cycle.
 
 =======  ===========  ============  =======  ======  ========
 Chains   Top segment  Tile segment  Retime   Length  Inverted
