@@ -29,15 +29,16 @@ Deliverables
 The engine is handed to chip integration as the set of views listed below,
 which make handoff writes into build/handoff/ from the final layouts of both
 levels. The figures in this section come from the hand-off of engine-31 and
-tile-15, which make handoff wrote in the release run's clone at commit
-32422c2, after the early views of commit d83520c. The file
-build/handoff/MANIFEST, which scripts/handoff.py generates, lists every file
-with the layout and the commit that made it, its size and its SHA-256
-checksum, and says whether each level's database is the one that sign-off
-read. For engine-31 it lists 28 files. None of these files is committed. The
-repository holds the scripts and constraints that make them, and a new
-layout is handed off by running the same target with its names
-(HANDOFF_ENGINE_LAYOUT and HANDOFF_TILE_LAYOUT).
+tile-15. make handoff wrote it in the release run's clone at commit 32422c2,
+which includes the early views of commit d83520c that the release run's own
+commit 2c8ff03 predates. The file build/handoff/MANIFEST, which
+scripts/handoff.py generates, lists every file with the layout and the
+commit that made it, its size and its SHA-256 checksum, and says whether
+each level's database is the one that sign-off read. For engine-31 it lists
+28 files and records a changed working tree beside the commit. None of these
+files is committed. The repository holds the scripts and constraints that
+make them, and a new layout is handed off by running the same target with
+its names (HANDOFF_ENGINE_LAYOUT and HANDOFF_TILE_LAYOUT).
 
 Views
 -----
