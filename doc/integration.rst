@@ -1462,7 +1462,14 @@ their figures and runs, and what is closed and open.
 - The shift workload's simulation fails on engine-31's final netlist
   (section 2.5), so the engine's shift power and IR drop were not signed off
   on the release layout. Its last figures are those of engine-30, 0.771% of
-  IR drop at 114.6 mW.
+  IR drop at 114.6 mW. The cause is a design fault. The macro hold that
+  keeps the SRAMs disabled after a shift clears on u_clocking.core_rst,
+  which is a scan flop, so when the shift leaves it at 1 the BIST runs on
+  the shifted data for a few cycles before the reset reaches it, and writes
+  its first March C+ element into the vector buffer. The tiles' hold has the
+  same fault. Until the RTL is changed, the test controller must treat every
+  macro's contents as lost after a scan shift, and reload the weights and
+  vectors after the reset that follows it.
 - The top's groups are balanced with the tile's tree entered as a fixed
   169 ps of early arrival and 187 to 233 ps of late arrival from its clock
   pin (make tile-latency on tile-13). A tile hardened again needs both

@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 engine-31: the release build, counters held at the east end of the row
-=====================================================================
+======================================================================
 
 engine-31 is the engine of the release run for 1.0 (runs/release-1.0.rst),
 built by ``make signoff`` from a clean clone at commit 2c8ff03 with an empty
@@ -145,8 +145,19 @@ Next
 ====
 
 Both sign-off misses come from the post-route stages, not from the tree or
-the placement. The clock trim should run before the ECO's pass, so that the
-pass repairs setup and hold on the final clock arrivals, or hold each swap
-to the setup slack of the registers that its branch captures. The ECO's slew
+the placement. The west strip's branch was the trim's latest because of the
+ECO's own useful skew: its delay cells put the BIST record's registers last
+(u_bist.record_address[5] is the latest top register in the clock report,
+585.0 ps), and the trim then sped up the whole branch, record included. The
+trim should run before the ECO's pass, so that the pass repairs setup and
+hold on the final clock arrivals and bounds its useful skew by them, or
+leave out of its spans the registers behind the ECO's useful skew cells.
+The second alone would not do: without the west swaps the record's
+registers would have come about 17 ps later, near 602 ps, over the 595 ps
+insertion limit (an estimate from the two timings above), since the ECO
+bounds its useful skew by the latest register at the time of its pass
+(611.6 ps on the flow's extraction) rather than by the insertion target.
+Running the trim first, and bounding the useful skew by the lower of the
+two, covers both. The ECO's slew
 pass should size up a driver whose loads it leaves. The macro hold fault
 needs an RTL change and a bench step (runs/release-1.0.rst).
