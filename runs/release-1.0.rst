@@ -111,7 +111,13 @@ Release bars
 
 ``signoff run signoff/sge_tile.toml --release -j 4`` (into its own folder,
 beside the engine's build): SIGNOFF PASS with 29 checks passed, the record
-check among them. @ENGINERELEASE@
+check among them. ``signoff run signoff/sge_engine.toml --release -j 8``
+(into its own folder, with the pending rows of engine-31's misses): SIGNOFF
+FAIL with 28 checks passed, the record check among them (23 figures within
+their bounds of runs/signoff.csv). Slack and electrical failed, their misses
+being open where the release bars allow nothing open. The shift workload's
+rows (power and IR drop in shift) read OPEN in a run of those two checks
+alone.
 
 Differences from the README
 ===========================

@@ -33,7 +33,8 @@ The engine does not sign off. Its sign-off fails by two classes, setup at
 SS (-14.5 ps at 4 endpoints in the BIST failure record) and slew (9 pins
 over 0.32 ns at SS on one net of the output buffer's write data), and its
 shift workload fails on the final netlist through a design fault found in
-this run (below). Hold (+6.3 ps at FF), clocks, IR drop, routing, DRC and
+this run (below). Its release bars fail on the same two classes, with 28
+checks passed. Hold (+6.3 ps at FF), clocks, IR drop, routing, DRC and
 LVS pass, as do the clock report, the stagger spacing, the chain shift and
 the other checks on the final layout. engine-30, the run before it, missed
 setup by 5.6 ps alone (runs/engine-30.rst), and engine-25, on the first
