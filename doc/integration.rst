@@ -592,6 +592,9 @@ A scan test takes the order below.
 7. After the last pattern, lower scan_en and then scan_mode with the clocks
    stopped, assert both resets, start the functional clocks and release the
    resets as at power-up.
+8. Load the weights and vectors again before the next job. A shift can leave
+   the macros written (section 9), so their contents are lost across a scan
+   test.
 
 scan_en must have settled at every scan flop and clock gate before the next
 clock edge. At SS its latest SE pin settles 0.88 ns after the edge at the
