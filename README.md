@@ -182,12 +182,9 @@ coverage is not measured.
 The test command is `make ci`: signoff's design, bench and mutant checks and
 its coverage check at both levels, the tile's flow through global placement
 with the placement checks, `signoff --early` at both levels and the floorplan
-and scan target check. The benches run beside the flow steps; at da768e7 CI
-took 16 minutes (the flow steps 967 s, the benches, mutants and coverage
-740 s) beside a sign-off run, at a3b5a7a 31 minutes beside two engine
-builds and a sign-off run (place-tile 1,055 s, bench-engine 706 s), and at
-0b93cf8 18 minutes, 9 of 9 steps passed (place-tile 499 s, bench-engine
-447 s).
+and scan target check. The benches run beside the flow steps. At ccd2873
+CI took 17 minutes beside a sign-off run, 9 of 9 steps passed (place-tile
+563 s, bench-engine 471 s).
 
 `make signoff` rebuilds both levels from the committed files to GDS, the
 engine's post-route ECO and clock trim included, and then runs sign-off at
