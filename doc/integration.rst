@@ -174,8 +174,8 @@ lacks or that flat timing does not have, and on any line of the view that
 its reader or OpenSTA cannot read. make handoff-check-selftest plants four
 faults, a setup arc scaled by 5%, a setup arc removed and a hold arc given a
 condition in the late view, and an early clock-to-output arc made 40 ps
-later in the early view. Each failed the check by name when the self-test
-was last run, on engine-30. It was not run on engine-31.
+later in the early view. On engine-31's views each failed the check by
+name, and the unchanged views passed.
 
 The results on engine-31 with tile-15 are listed below, from make
 handoff-check on the release run's hand-off. A difference is the view's
