@@ -98,7 +98,7 @@ Open, each in signoff/pending with its figure:
 - the engine's setup at SS, -14.5 ps at 4 endpoints into the BIST failure
   record in the west strip. The post-route ECO closed these paths on the
   route's extraction, and the clock trim, which runs after it and judges
-  arrivals only, then made the west strip's branch about 20 ps earlier;
+  arrivals only, then made their capture clock 17.4 ps earlier;
 - the engine's slew, 9 pins over 0.32 ns at SS on one buffer's net of 64
   loads in the output buffer's write data multiplexer, which the ECO leaves
   because its driver lies near;
