@@ -205,13 +205,31 @@ module sge_engine
   // Every flop holds shifted data when the clocks restart, and the reset takes
   // several cycles to land, so the BIST and buffer control could write the
   // macros with that data. This flop is set while scan_en is high and keeps
-  // the top's macros disabled until the synchronized reset has been seen. It
-  // stays out of the scan chains, or the shift would load it as well.
-  logic macro_hold;
-  logic macro_off;
+  // the top's macros disabled until the synchronized reset has been seen in
+  // MACRO_HOLD_SEEN consecutive cycles after scan_en falls.
+  //
+  // The reset registers are on the chains too, so a shift can leave core_rst
+  // high for a few cycles that are not a reset: core_rst itself and the
+  // synchronizers' second stages (at most three cycles here, five at a
+  // tile's reset register behind tile_rst). Clearing on the first high
+  // core_rst let a shifted core_rst release the macros while the shifted
+  // synchronizer stages then released the reset for two cycles, and the BIST,
+  // running on shifted state, wrote the vector buffer (the shift workload on
+  // the final netlist, engine-31). The count of cycles seen is cleared while
+  // scan_en is high. The hold and the count stay out of the scan chains (the
+  // flow leaves out every flop named *macro_hold*), or the shift would load
+  // them as well.
+  localparam int MACRO_HOLD_SEEN = 8;
+
+  logic                       macro_hold;
+  logic [MACRO_HOLD_SEEN-1:0] macro_hold_seen;
+  logic                       macro_off;
 
   always_ff @(posedge clk_top) begin
-    macro_hold <= scan_en | (macro_hold & ~core_rst);
+    if (scan_en) macro_hold_seen <= '0;
+    else         macro_hold_seen <= {macro_hold_seen[MACRO_HOLD_SEEN-2:0], 1'b1}
+                                    & {MACRO_HOLD_SEEN{core_rst}};
+    macro_hold <= scan_en | (macro_hold & ~macro_hold_seen[MACRO_HOLD_SEEN-1]);
   end
 
   assign macro_off = scan_en | macro_hold;

@@ -71,13 +71,28 @@ module sge_tile
   // ---------------------------------------------------------------------------
   // Every flop holds shifted data when the clocks restart, and the reset takes
   // several cycles to land. This flop is set while scan_en is high and keeps
-  // every macro disabled until the registered reset has been seen. It must stay
-  // out of the scan chains, or the shift would load it as well.
-  logic macro_hold;
-  logic macro_off;
+  // every macro disabled until the registered reset has been seen in
+  // MACRO_HOLD_SEEN consecutive cycles after scan_en falls.
+  //
+  // The reset register, the engine's tile_rst and core_rst and the engine's
+  // synchronizer stages ahead of them are on the chains, so a shift can leave
+  // the registered reset high for up to five cycles that are not a reset.
+  // Clearing on the first high reset would let those cycles release the
+  // macros while the command state and the BIST still hold shifted state.
+  // The count of cycles seen is cleared while scan_en is high. The hold and
+  // the count must stay out of the scan chains (the flow leaves out every
+  // flop named *macro_hold*), or the shift would load them as well.
+  localparam int MACRO_HOLD_SEEN = 8;
+
+  logic                       macro_hold;
+  logic [MACRO_HOLD_SEEN-1:0] macro_hold_seen;
+  logic                       macro_off;
 
   always_ff @(posedge clk) begin
-    macro_hold <= scan_en | (macro_hold & ~reset);
+    if (scan_en) macro_hold_seen <= '0;
+    else         macro_hold_seen <= {macro_hold_seen[MACRO_HOLD_SEEN-2:0], 1'b1}
+                                    & {MACRO_HOLD_SEEN{reset}};
+    macro_hold <= scan_en | (macro_hold & ~macro_hold_seen[MACRO_HOLD_SEEN-1]);
   end
 
   assign macro_off = scan_en | macro_hold;
