@@ -179,10 +179,7 @@ $(ENGINE_STAMPS)/cts.sum: FORCE | $(TILE_ABSTRACT)
 	$(call flow_digest,$@,flow/scripts/pre_cts.tcl flow/scripts/engine_pre_cts.tcl flow/scripts/engine_post_cts.tcl $(filter %.lib,$(TILE_ABSTRACT)),$(ENGINE_CONFIG),$(CTS_SECTIONS))
 
 $(ENGINE_STAMPS)/route.sum: FORCE
-	$(call flow_digest,$@,flow/scripts/engine_pre_grt.tcl $(if $(filter 1,$(ENGINE_ECO)),flow/scripts/engine_eco.tcl flow/scripts/engine_eco_reroute.tcl),$(ENGINE_CONFIG),$(ROUTE_SECTIONS)$(if $(filter 1,$(ENGINE_ECO)),|Post-route ECO))
-
-$(ENGINE_STAMPS)/trim.sum: FORCE
-	$(call flow_digest,$@,$(if $(filter 1,$(ENGINE_ECO)),flow/scripts/engine_clock_trim.tcl),$(ENGINE_CONFIG),$(if $(filter 1,$(ENGINE_ECO)),Post-route ECO,Final))
+	$(call flow_digest,$@,flow/scripts/engine_pre_grt.tcl $(if $(filter 1,$(ENGINE_ECO)),flow/scripts/engine_clock_trim.tcl flow/scripts/engine_eco.tcl flow/scripts/engine_eco_reroute.tcl),$(ENGINE_CONFIG),$(ROUTE_SECTIONS)$(if $(filter 1,$(ENGINE_ECO)),|Post-route ECO))
 
 $(ENGINE_STAMPS)/final.sum: FORCE
 	$(call flow_digest,$@,flow/scripts/engine_final.tcl,$(ENGINE_CONFIG),$(FINAL_SECTIONS))
@@ -202,49 +199,49 @@ $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb
 $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_STAMPS)/cts.sum
 	$(ENGINE_FLOW) do-cts
 
-# Post-route ECO (flow/scripts/engine_eco.tcl), with ENGINE_ECO=1: it reads
-# the router's 5_3_fillcell.odb, and its reroute session writes 5_5_eco.odb.
-# The router's copy of 5_route.odb is removed first, so that a failed ECO
-# leaves the stage undone. Sessions: extraction of the routed layout; one
-# pass of the ECO's later form (ECO_PASS=6 read from the route: useful skew
-# and Vt swaps at setup misses, slews behind their nets, hold to 10 ps); a
-# reroute of the changed nets. The first pass's clock splits, input buffers
-# and the register port gate's clock line served the tree builder's single
-# tree and are not run on the designed distribution. With ENGINE_ECO=0 the
-# router's layout is finished as it is.
+# Clock trim and post-route ECO, with ENGINE_ECO=1, on the router's
+# 5_3_fillcell.odb. The router's copy of 5_route.odb is removed first, so
+# that a failed step leaves the stage undone.
 #
-# The clock trim (flow/scripts/engine_clock_trim.tcl) is a stage of its own
-# on 5_5_eco.odb: its first session swaps branch delay cells between LVT and
-# SLVT on the routed extraction until the spread and the latest register
-# are inside the targets, and writes the swaps; its second applies them to a
-# database that was never extracted and writes 5_route.odb. On engine-27 the
-# trim wrote the database of its extracting session, and the final layout
-# had 43,767 router markers in a 40 um square of the east strip where the
-# ECO's output had 41 (spacing, minimum area and via enclosure faults over
-# the whole top at sign-off).
+# The clock trim (flow/scripts/engine_clock_trim.tcl) swaps branch delay
+# cells between LVT and SLVT on the routed extraction until the spread and
+# the latest register are inside the targets. Its first session measures
+# and lists the swaps, and its second applies them to a database that was
+# never extracted (5_4_clock_trim.odb). On engine-27 the trim wrote the
+# database of its extracting session, and the final layout had 43,767
+# router markers in a 40 um square of the east strip. The trim runs ahead
+# of the ECO, so that the ECO repairs on the final clock arrivals; on
+# engine-31 it ran after, and undid 17.4 ps of the ECO's useful skew.
+#
+# The ECO (flow/scripts/engine_eco.tcl) has three sessions: extraction of
+# the trimmed layout; one pass of its later form (ECO_PASS=6: useful skew
+# and Vt swaps at setup misses, slews behind their nets, hold to 10 ps);
+# a reroute of the changed nets into 5_5_eco.odb. The first pass's clock
+# splits, input buffers and the register port gate's clock line served the
+# tree builder's single tree and are not run on the designed distribution.
+# With ENGINE_ECO=0 the router's layout is finished as it is.
 ENGINE_ECO ?= 1
 
 $(ENGINE_RESULTS)/5_5_eco.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_STAMPS)/route.sum
 	$(ENGINE_FLOW) do-route
 ifeq ($(ENGINE_ECO),1)
 	rm $(ENGINE_RESULTS)/5_route.odb
+	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_clock_trim.tcl RUN_LOG_NAME_STEM=5_4_clock_trim CORNERS=slow \
+	  ENGINE_CLOCK_TRIM_STEP=measure
+	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_clock_trim.tcl RUN_LOG_NAME_STEM=5_4_clock_trim_apply \
+	  CORNERS=slow ENGINE_CLOCK_TRIM_STEP=apply
 	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract \
-	  ECO_PASS=6 ECO_FROM_ROUTE=1
-	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PASS=6 ECO_FROM_ROUTE=1
+	  ECO_PASS=6 ECO_FROM_ROUTE=1 ECO_INPUT=5_4_clock_trim.odb
+	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PASS=6 ECO_FROM_ROUTE=1 \
+	  ECO_INPUT=5_4_clock_trim.odb
 	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_eco_reroute.tcl RUN_LOG_NAME_STEM=5_5_eco_reroute \
 	  ECO_REROUTE_OUT=5_5_eco.odb
 else
 	cp $(ENGINE_RESULTS)/5_route.odb $@
 endif
 
-$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_5_eco.odb $(ENGINE_STAMPS)/trim.sum
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_5_eco.odb
 	cp $< $@
-ifeq ($(ENGINE_ECO),1)
-	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_clock_trim.tcl RUN_LOG_NAME_STEM=5_6_clock_trim CORNERS=slow \
-	  ENGINE_CLOCK_TRIM_STEP=measure
-	$(ENGINE_FLOW) run RUN_SCRIPT=flow/scripts/engine_clock_trim.tcl RUN_LOG_NAME_STEM=5_7_clock_trim_apply \
-	  CORNERS=slow ENGINE_CLOCK_TRIM_STEP=apply
-endif
 
 $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds &: $(ENGINE_RESULTS)/5_route.odb $(ENGINE_STAMPS)/final.sum $(TILE_RESULTS)/6_final.gds
 	$(ENGINE_FLOW) do-finish

@@ -12,18 +12,26 @@
 # so the routing stays as it is.
 
 # Two sessions (ENGINE_CLOCK_TRIM_STEP). measure: extraction, the swaps and
-# their list (5_6_clock_trim_swaps.txt). apply: the listed swaps on
-# 5_route.odb, which is written again. The extraction's session never writes
-# the database: on engine-27 the database written after extraction carried
-# router faults over the whole top (spacing, minimum area, via enclosure),
-# where the ECO's database had none.
+# their list (5_4_clock_trim_swaps.txt). apply: the listed swaps on the same
+# database, written as ENGINE_CLOCK_TRIM_OUT. The extraction's session never
+# writes the database: on engine-27 the database written after extraction
+# carried router faults over the whole top (spacing, minimum area, via
+# enclosure), where the ECO's database had none.
+#
+# The trim runs on the router's database, ahead of the post-route ECO, so
+# that the ECO repairs setup and hold on the clock arrivals that the final
+# layout keeps. On engine-31 it ran after the ECO, took the ECO's useful
+# skew at the BIST record for the west strip's latest register, made that
+# branch 17.4 ps earlier, and left setup -14.5 ps at SS at the record.
 source $::env(SCRIPTS_DIR)/load.tcl
 set trim_step  [expr { [info exists ::env(ENGINE_CLOCK_TRIM_STEP)] ? $::env(ENGINE_CLOCK_TRIM_STEP) : "" }]
-set swaps_file $::env(RESULTS_DIR)/5_6_clock_trim_swaps.txt
+set trim_in    [expr { [info exists ::env(ENGINE_CLOCK_TRIM_IN)] ? $::env(ENGINE_CLOCK_TRIM_IN) : "5_3_fillcell.odb" }]
+set trim_out   [expr { [info exists ::env(ENGINE_CLOCK_TRIM_OUT)] ? $::env(ENGINE_CLOCK_TRIM_OUT) : "5_4_clock_trim.odb" }]
+set swaps_file $::env(RESULTS_DIR)/5_4_clock_trim_swaps.txt
 if { $trim_step ni {measure apply} } {
   error "clock trim: ENGINE_CLOCK_TRIM_STEP must be measure or apply"
 }
-load_design 5_route.odb 5_route.sdc
+load_design $trim_in 5_route.sdc
 set block [ord::get_db_block]
 
 if { $trim_step eq "apply" } {
@@ -48,13 +56,13 @@ if { $trim_step eq "apply" } {
   }
   close $file
   puts "clock trim: $applied swaps applied"
-  write_db $::env(RESULTS_DIR)/5_route.odb
+  write_db $::env(RESULTS_DIR)/$trim_out
   exit
 }
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_6_clock_trim.spef
+set spef $::env(RESULTS_DIR)/5_4_clock_trim.spef
 write_spef $spef
 read_spef $spef
 set_propagated_clock [all_clocks]

@@ -70,8 +70,11 @@ set previous_pass [expr { $eco_pass - 1 }]
 # over it on the extraction below (see Port budgets)
 # With ECO_FROM_ROUTE=1 a pass reads the router's database as the first
 # pass does, so that a later pass's repairs alone can follow the route.
+# ECO_INPUT names the route's database when the clock trim has run on it
+# (5_4_clock_trim.odb).
 set from_route [expr { $eco_pass == 1 || [env_var_equals ECO_FROM_ROUTE 1] }]
-load_design [expr { $from_route ? "5_3_fillcell.odb" : "5_4_eco_pass${previous_pass}.odb" }] 3_place.sdc
+set route_db   [expr { [env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_3_fillcell.odb" }]
+load_design [expr { $from_route ? $route_db : "5_4_eco_pass${previous_pass}.odb" }] 3_place.sdc
 set_propagated_clock [all_clocks]
 
 set block     [ord::get_db_block]
@@ -751,8 +754,12 @@ set skew_cell   $::env(ENGINE_CLOCK_DELAY_CELL)
 set skew_step   25
 set skew_margin 15
 set skew_groups [dict create]
+# The bound is also held under the trim's insertion target. On engine-31
+# the latest register read 611.6 ps here, over the 595 ps limit, and the
+# record's useful skew went up to it.
 set clock_latest [latest_register]
-puts [format "eco: latest register at %.1f ps, the bound of the useful skew" $clock_latest]
+set clock_bound  [expr { min($clock_latest, 595.0 - $::env(ENGINE_CLOCK_TRIM_MARGIN)) }]
+puts [format "eco: latest register at %.1f ps, useful skew bounded at %.1f ps" $clock_latest $clock_bound]
 
 # A search frees the path ends of the one before, so the misses are read first
 set misses [dict create]
@@ -793,7 +800,7 @@ dict for { inst need } $misses {
   if { $late eq "" } {
     error "eco: no slow-corner clock arrival at [$inst getName]/$clk_name"
   }
-  set cells [expr { min($cells, int(floor(($clock_latest - $late) / 26.0))) }]
+  set cells [expr { min($cells, int(floor(($clock_bound - $late) / 26.0))) }]
   if { $cells < 1 } {
     puts "eco: [$inst getName] misses by [format %.1f $need] ps, its launch slack or the latest register leaves no room"
     continue
@@ -1080,6 +1087,7 @@ if { $eco_pass >= 6 } {
   # Every miss is read before the first edit
   set slew_names [lmap pin [slew_pins] { get_full_name $pin }]
   set split_nets [dict create]
+  set far_nets   [dict create]
   set wire_pins  {}
   foreach name $slew_names {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
@@ -1096,8 +1104,17 @@ if { $eco_pass >= 6 } {
     }
     set loads [expr { [llength [$net getITerms]] - 1 }]
     set driver_slew [pin_slew $driver]
-    if { $loads >= $load_split_min && $driver_slew > $load_split_slew } {
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found load_x load_y
+    set near [expr { abs($driver_x - $load_x) + abs($driver_y - $load_y) < $repeater_far }]
+    # A load near its driver that is over the limit is slowed by the net's
+    # own wire and loads, which a repeater ahead of it cannot mend. On
+    # engine-31 the 64 AOI21 loads of a BUFx10 within 23 um, and that
+    # buffer's input on a 5-load net to 78 um, were left over 0.32 ns.
+    if { $loads >= $load_split_min && ($driver_slew > $load_split_slew || $near) } {
       dict set split_nets [$net getName] $net
+    } elseif { $near && [pin_slew $iterm] > $repeater_slew } {
+      dict set far_nets [$net getName] $net
     } elseif { [pin_slew $iterm] > $repeater_slew } {
       lappend wire_pins $name
     }
@@ -1118,8 +1135,36 @@ if { $eco_pass >= 6 } {
       }
     }
   }
-  puts "eco: loads behind their nets: [dict size $split_nets] nets to cut, [llength $wire_pins] pins behind\
-    long wires, [dict size $clock_pins] clock nets with pins over $clock_pin_slew ps"
+  puts "eco: loads behind their nets: [dict size $split_nets] nets to cut, [dict size $far_nets] nets with far\
+    loads to move, [llength $wire_pins] pins behind long wires, [dict size $clock_pins] clock nets with pins over\
+    $clock_pin_slew ps"
+
+  # Far loads of a net whose near load is over the limit move to a buffer
+  # beside the driver, which leaves the driver a short net
+  set far_buffers 0
+  dict for { net_name net } $far_nets {
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far_pins {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if { ![$iterm isOutputSignal] && abs($x - $driver_x) + abs($y - $driver_y) >= $repeater_far } {
+        lappend far_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if { [llength $far_pins] == 0 } {
+      puts "eco: $net_name left, every load lies near its driver"
+      continue
+    }
+    set name eco_far_$far_buffers
+    insert_buffer -buffer_cell $load_buffer -load_pins $far_pins \
+      -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] -buffer_name $name \
+      -net_name ${name}_net
+    set new_net [[[sta::sta_to_db_pin [lindex $far_pins 0]] getNet] getName]
+    dict set split_parents $new_net $net_name
+    incr far_buffers
+    puts "eco: $net_name's [llength $far_pins] far loads moved to $name"
+  }
 
   # Loads cut into groups along the longer side of their box
   dict for { net_name net } $split_nets {
@@ -1248,7 +1293,8 @@ if { $eco_pass >= 6 } {
       incr clock_pin_buffers
     }
   }
-  puts "eco: $load_groups load groups, $repeaters repeaters, $clock_pin_buffers clock pin buffers"
+  puts "eco: $load_groups load groups, $far_buffers far load buffers, $repeaters repeaters,\
+    $clock_pin_buffers clock pin buffers"
 }
 
 # Clock nets take no buffers
