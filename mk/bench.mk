@@ -33,7 +33,7 @@ BIST_C_FAULTS  := +sram_fault0=u_tile3.u_walker.u_nonzero_odd:129:100:0:0 \
                   +sram_fault4=u_vector_buffer.u_half0:200:5:1:20000
 
 BENCH_RUNS     := workload transposed edges special traffic bist_a bist_b bist_c \
-                  reset_core reset_cfg reset_both shift
+                  reset_core reset_cfg reset_both shift shift_state
 
 bench_args_workload   := +test=workload
 bench_args_transposed := +test=transposed
@@ -47,6 +47,7 @@ bench_args_reset_core := +test=reset_core +seed=11
 bench_args_reset_cfg  := +test=reset_cfg +seed=12
 bench_args_reset_both := +test=reset_both +seed=13
 bench_args_shift      := +test=shift +seed=3
+bench_args_shift_state := +test=shift_state +seed=14
 
 .PHONY: cases bench bench-build model-test
 
@@ -62,9 +63,11 @@ model-test:
 # -----------------------------------------------------------------------------
 # Testbench
 # -----------------------------------------------------------------------------
+# SGE_RTL_BENCH opens the runs that reach into the RTL hierarchy (shift_state).
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TOP)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -DSGE_RTL_BENCH \
 	  --top-module sge_engine_tb -Mdir $(BENCH_DIR)/obj \
 	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TOP) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
@@ -90,6 +93,7 @@ bench: $(BENCH_BINARY)
 	    reset_cfg)  args="$(bench_args_reset_cfg)" ;; \
 	    reset_both) args="$(bench_args_reset_both)" ;; \
 	    shift)      args="$(bench_args_shift)" ;; \
+	    shift_state) args="$(bench_args_shift_state)" ;; \
 	  esac; \
 	  $(BENCH_BINARY) $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \

@@ -1587,14 +1587,10 @@ module sge_engine_tb;
   localparam int SHIFT_FILL   = 2000;
   localparam int SHIFT_WINDOW = 200;
 
-  task automatic test_shift();
+  // Shift, up to the fall of scan_en
+  task automatic shift_chains(input bit figures, input int fill = SHIFT_FILL,
+                              input int window = SHIFT_WINDOW);
     realtime shift_start;
-    load_set("random");
-    power_up_reset();
-    load_job(J_LW, 0, IN_W0, WEIGHT_BEATS);
-    load_job(J_LV, 0, IN_V0, VECTOR_BEATS);
-    wait_idle();
-
     @(posedge core_clk);
     functional_clocks = 1'b0;
     #(4.0 * period_ns);
@@ -1607,20 +1603,26 @@ module sge_engine_tb;
 
     // Random data fills the chains (at most 1,989 flops) before the power
     // window opens, so every flop toggles with half the shift edges inside it
-    repeat (SHIFT_FILL) begin
+    repeat (fill) begin
       @(negedge scan_clk);
       scan_in = 16'($urandom);
     end
     shift_start = $realtime;
-    repeat (SHIFT_WINDOW) begin
+    repeat (window) begin
       @(negedge scan_clk);
       scan_in = 16'($urandom);
     end
-    $display("FIGURE shift_start_ns %0.3f", shift_start);
-    $display("FIGURE shift_end_ns %0.3f", $realtime);
+    if (figures) begin
+      $display("FIGURE shift_start_ns %0.3f", shift_start);
+      $display("FIGURE shift_end_ns %0.3f", $realtime);
+    end
     @(negedge scan_clk);
     scan_clock_on = 1'b0;
     #10.0;
+  endtask
+
+  // Scan exit, then both resets as at power-up
+  task automatic leave_shift();
     scan_en = 1'b0;
     #5.0;
     scan_mode  = 1'b0;
@@ -1628,12 +1630,239 @@ module sge_engine_tb;
     cfg_rst_n  = 1'b0;
     #5.0;
     functional_clocks = 1'b1;
-
     apply_reset(1'b1, 1'b1, CORE_RESET_MIN + 2, CFG_RESET_MIN + 1);
+  endtask
+
+  task automatic test_shift();
+    load_set("random");
+    power_up_reset();
+    load_job(J_LW, 0, IN_W0, WEIGHT_BEATS);
+    load_job(J_LV, 0, IN_V0, VECTOR_BEATS);
+    wait_idle();
+
+    shift_chains(1'b1);
+    leave_shift();
     first_access_after_reset(J_FW, 0);
     read_job("Y0 after shift", R_Y0, Y_BEATS);
     wait_idle();
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Scan shift with the scan state deposited, then one job
+  // ---------------------------------------------------------------------------
+  // The RTL has no chains, so the registers a shift would load keep their
+  // functional values. This run writes random values from the seed into the
+  // ones that drive the macros and the reset pipeline as scan_en falls. The
+  // macro hold flops and each synchronizer's first stage are off the chains
+  // and keep their own values.
+  //
+  // Only the RTL bench build defines SGE_RTL_BENCH. The netlist builds leave
+  // this section out, since their instance names are flattened.
+`ifdef SGE_RTL_BENCH
+  `define SHIFT_MARCH(march) \
+    march.running       = 1'($urandom); \
+    march.element       = 3'($urandom); \
+    march.index         = 8'($urandom); \
+    march.operation     = 2'($urandom); \
+    march.busy          = 1'($urandom); \
+    march.done          = 1'($urandom); \
+    march.bist_req      = 1'($urandom); \
+    march.bist_we       = 1'($urandom); \
+    march.bist_addr     = 8'($urandom); \
+    march.bist_data     = 1'($urandom); \
+    march.bist_check    = 1'($urandom); \
+    march.bist_expect   = 1'($urandom); \
+    march.issue_element = 3'($urandom); \
+    march.issue_last    = 1'($urandom); \
+    march.check_element = 3'($urandom); \
+    march.check_address = 8'($urandom); \
+    march.check_last    = 1'($urandom); \
+    march.fail_element  = 3'($urandom); \
+    march.fail_address  = 8'($urandom); \
+    march.report_last   = 1'($urandom);
+
+  `define SHIFT_TILE(tile) \
+    tile.reset                  = 1'($urandom); \
+    tile.cmd_valid_q            = 1'($urandom); \
+    tile.cmd_op_q               = 3'($urandom); \
+    tile.bcast_valid_q          = 1'($urandom); \
+    tile.drain_credit_q         = 1'($urandom); \
+    tile.mbist_start_q          = 1'($urandom); \
+    void'($cast(tile.state, 3'($urandom))); \
+    tile.drain_waiting          = 1'($urandom); \
+    tile.transposed             = 1'($urandom); \
+    tile.status_done            = 1'($urandom); \
+    tile.status_ready           = 1'($urandom); \
+    tile.bist_seen_busy         = 1'($urandom); \
+    tile.u_bist.fail            = 1'($urandom); \
+    tile.u_bist.macro           = 4'($urandom); \
+    tile.u_bist.element         = 3'($urandom); \
+    tile.u_bist.address         = 8'($urandom); \
+    `SHIFT_MARCH(tile.u_bist.u_march) \
+    tile.u_walker.loading       = 1'($urandom); \
+    tile.u_walker.passing       = 1'($urandom); \
+    tile.u_walker.pointer_ce    = 1'($urandom); \
+    tile.u_walker.pointer_we    = 1'($urandom); \
+    tile.u_walker.pointer_addr  = 8'($urandom); \
+    tile.u_walker.nonzero_ce    = 2'($urandom); \
+    tile.u_walker.nonzero_we    = 1'($urandom); \
+    tile.u_walker.nonzero_addr  = '{8'($urandom), 8'($urandom)};
+
+  task automatic deposit_shift_state();
+    // Reset pipeline
+    dut.u_clocking.u_sync_core_rst.q = 1'($urandom);
+    dut.u_clocking.u_sync_cfg_rst.q  = 1'($urandom);
+    dut.u_clocking.core_rst          = 1'($urandom);
+    dut.u_clocking.core_only_rst     = 1'($urandom);
+    dut.u_clocking.cfg_rst           = 1'($urandom);
+    dut.u_clocking.cfg_only_rst      = 1'($urandom);
+    dut.u_clocking.tile_rst          = 4'($urandom);
+    dut.u_sync_core_port.q           = 1'($urandom);
+    dut.u_sync_cfg_port.q            = 1'($urandom);
+
+    // Top BIST
+    dut.u_bist.u_sync_start.q = 1'($urandom);
+    dut.u_bist.start_seen     = 1'($urandom);
+    dut.u_bist.start          = 1'($urandom);
+    dut.u_bist.start_delay    = 2'($urandom);
+    dut.u_bist.tile_start     = 4'($urandom);
+    dut.u_bist.running        = 1'($urandom);
+    dut.u_bist.done           = 1'($urandom);
+    dut.u_bist.fail           = 1'($urandom);
+    dut.u_bist.found          = 1'($urandom);
+    dut.u_bist.folding        = 1'($urandom);
+    dut.u_bist.fold_tile      = 2'($urandom);
+    dut.u_bist.guard          = 4'($urandom);
+    `SHIFT_MARCH(dut.u_bist.u_march)
+
+    // Sequencer commands
+    dut.u_sequencer.main_active   = 1'($urandom);
+    dut.u_sequencer.vector_active = 1'($urandom);
+    dut.u_sequencer.main_code     = 3'($urandom);
+    dut.u_sequencer.main_half     = 1'($urandom);
+    dut.u_sequencer.cmd_valid     = 4'($urandom);
+    dut.u_sequencer.cmd_op        = 12'($urandom);
+    dut.u_sequencer.load_start    = 1'($urandom);
+    dut.u_sequencer.forward_start = 1'($urandom);
+    dut.u_sequencer.reduce_start  = 1'($urandom);
+    dut.u_sequencer.read_start    = 1'($urandom);
+
+    // Buffer control
+    dut.u_vector_buffer.ram_ce     = 2'($urandom);
+    dut.u_vector_buffer.ram_we     = 2'($urandom);
+    dut.u_vector_buffer.ram_addr   = 16'($urandom);
+    dut.u_vector_buffer.ram_wdata  = {$urandom, $urandom};
+    dut.u_vector_buffer.write_done = 1'($urandom);
+    dut.u_reduce.write_valid       = 1'($urandom);
+    dut.u_reduce.write_word        = 8'($urandom);
+    dut.u_stream_out.read_valid    = 1'($urandom);
+    dut.u_stream_out.read_word     = 8'($urandom);
+
+    // Tiles
+    `SHIFT_TILE(dut.u_tile0)
+    `SHIFT_TILE(dut.u_tile1)
+    `SHIFT_TILE(dut.u_tile2)
+    `SHIFT_TILE(dut.u_tile3)
+  endtask
+
+  `undef SHIFT_TILE
+  `undef SHIFT_MARCH
+
+  // A reset keeps the weights, vectors and results in the SRAMs (interface,
+  // section "Resets"). The partial sum banks are left out, since the reset
+  // clears them after release.
+  logic [255:0] macro_before  [string][int];
+  int           macro_compared;
+  int           macro_changed [string];
+
+  function automatic void macro_word(input bit take, input string name, input int address,
+                                     input logic [255:0] word);
+    if (take) begin
+      macro_before[name][address] = word;
+      return;
+    end
+    macro_compared++;
+    if (word !== macro_before[name][address]) begin
+      if (!macro_changed.exists(name))
+        macro_changed[name] = 0;
+      macro_changed[name]++;
+      if (macro_changed[name] <= 4)
+        $display("Macro %s word %0d: 0x%0h, before the shift 0x%0h", name, address, word,
+                 macro_before[name][address]);
+    end
+  endfunction
+
+  `define TILE_MACRO_WORDS(tile, name) \
+    for (int a = 0; a < 256; a++) begin \
+      macro_word(take, {name, " pointers"}, a, \
+                 256'(tile.u_walker.u_pointer_ram.u_macro.memory[a])); \
+      macro_word(take, {name, " nonzeros even"}, a, \
+                 256'(tile.u_walker.u_nonzero_even.u_macro.memory[a])); \
+      macro_word(take, {name, " nonzeros odd"}, a, \
+                 256'(tile.u_walker.u_nonzero_odd.u_macro.memory[a])); \
+    end
+
+  // Snapshot or compare. The output buffer counts only until a job writes it.
+  task automatic macro_pass(input bit take, input bit with_output, input string label);
+    macro_compared = 0;
+    macro_changed.delete();
+    for (int a = 0; a < 256; a++) begin
+      macro_word(take, "vector buffer half 0", a,
+                 256'(dut.u_vector_buffer.u_half0.u_macro.memory[a]));
+      macro_word(take, "vector buffer half 1", a,
+                 256'(dut.u_vector_buffer.u_half1.u_macro.memory[a]));
+      if (with_output)
+        macro_word(take, "output buffer", a, dut.u_output_buffer.u_ram.u_macro.memory[a]);
+    end
+    `TILE_MACRO_WORDS(dut.u_tile0, "tile 0")
+    `TILE_MACRO_WORDS(dut.u_tile1, "tile 1")
+    `TILE_MACRO_WORDS(dut.u_tile2, "tile 2")
+    `TILE_MACRO_WORDS(dut.u_tile3, "tile 3")
+    if (take)
+      return;
+    $display("Macros %s: %0d words compared, %0d macro(s) changed", label, macro_compared,
+             macro_changed.size());
+    foreach (macro_changed[name])
+      fail($sformatf("%s %s: %0d word(s) differ from before the shift", name, label,
+                     macro_changed[name]));
+  endtask
+
+  `undef TILE_MACRO_WORDS
+
+  // Each round is one shift and the sequence after it. The RTL has no chains,
+  // so a short shift sets the macro holds as a full one does.
+  localparam int STATE_SHIFT_EDGES = 32;
+
+  task automatic test_shift_state();
+    int rounds;
+    int errors_before;
+    if (!$value$plusargs("shift_rounds=%d", rounds))
+      rounds = 16;
+
+    load_set("random");
+    power_up_reset();
+    load_job(J_LW, 0, IN_W0, WEIGHT_BEATS);
+    load_job(J_LV, 0, IN_V0, VECTOR_BEATS);
+    push_job(J_FW, 0);
+    read_job("Y0 before shift", R_Y0, Y_BEATS);
+    wait_idle();
+    macro_pass(1'b1, 1'b1, "");
+
+    for (int round = 1; round <= rounds; round++) begin
+      errors_before = errors;
+      shift_chains(1'b0, 0, STATE_SHIFT_EDGES);
+      deposit_shift_state();
+      leave_shift();
+      macro_pass(1'b0, 1'b1, $sformatf("after the reset of round %0d", round));
+      first_access_after_reset(J_FW, 0);
+      read_job($sformatf("Y0 after shift %0d", round), R_Y0, Y_BEATS);
+      wait_idle();
+      macro_pass(1'b0, 1'b0, $sformatf("after the job of round %0d", round));
+      if (errors > errors_before)
+        break;
+    end
+  endtask
+`endif
 
   // ---------------------------------------------------------------------------
   // Memory BIST
@@ -1926,6 +2155,9 @@ module sge_engine_tb;
       "reset_cfg":  test_reset(1'b0, 1'b1);
       "reset_both": test_reset(1'b1, 1'b1);
       "shift":      test_shift();
+`ifdef SGE_RTL_BENCH
+      "shift_state": test_shift_state();
+`endif
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
