@@ -49,7 +49,7 @@ bench_args_reset_both := +test=reset_both +seed=13
 bench_args_shift      := +test=shift +seed=3
 bench_args_shift_state := +test=shift_state +seed=14
 
-.PHONY: cases bench bench-build model-test
+.PHONY: cases bench bench-build bench-shift-state model-test
 
 # -----------------------------------------------------------------------------
 # Cases and model
@@ -73,6 +73,14 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TOP)
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
 bench-build: $(BENCH_BINARY)
+
+# shift_state reaches into the RTL hierarchy, which sign-off's bench runs may
+# not, so it stays out of the design's run list and CI runs it here
+bench-shift-state: $(BENCH_BINARY)
+	@$(BENCH_BINARY) $(bench_args_shift_state) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/shift_state.log 2>&1; \
+	 grep -v '^- ' $(BENCH_DIR)/shift_state.log | grep -v '^FIGURE' | tail -n 4; \
+	 test "$$(grep -v '^- ' $(BENCH_DIR)/shift_state.log | tail -n 1)" = "BENCH PASS" \
+	   && ! grep -q "BENCH FAIL" $(BENCH_DIR)/shift_state.log
 
 # A run passes when its last line, after the simulator's own report lines
 # (starting with "- "), is BENCH PASS.
