@@ -106,10 +106,16 @@ if { [env_var_equals ECO_STEP extract] } {
   exit
 }
 
-proc violating_ends { corner side } {
+proc violating_ends { corner side { below 0 } } {
   find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0
+    -endpoint_path_count 1 -slack_max $below
 }
+
+# Setup ends under SETUP_TARGET ps at SS take the Vt swaps and the hold
+# buffers' swaps below. On engine-31 the ECO left -0.0 ps on its own
+# extraction, and ends between -0.5 and 0 ps were not swapped at all; the
+# specification's sign-off margin is 5 ps.
+set setup_target 5
 
 proc slew_pins { } {
   set names {}
@@ -897,7 +903,7 @@ set hold_keep       30
 set hold_setup_keep 10
 set hold_swapped    0
 set hold_chains     {}
-foreach path_end [violating_ends slow max] {
+foreach path_end [violating_ends slow max $setup_target] {
   set names {}
   foreach pin [[$path_end path] pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -952,8 +958,8 @@ puts "eco: $hold_swapped hold buffers swapped to SLVT at setup misses"
 set vt_swaps 0
 for { set round 0 } { $round < 2 } { incr round } {
   set swaps [dict create]
-  foreach path_end [violating_ends slow max] {
-    if { [sta::time_sta_ui [$path_end slack]] > -0.5 } {
+  foreach path_end [violating_ends slow max $setup_target] {
+    if { [sta::time_sta_ui [$path_end slack]] >= $setup_target } {
       continue
     }
     foreach pin [[$path_end path] pins] {
