@@ -102,6 +102,9 @@ $(TILE_STAMPS)/cts.sum: FORCE
 $(TILE_STAMPS)/route.sum: FORCE
 	$(call flow_digest,$@,,$(TILE_CONFIG),$(ROUTE_SECTIONS))
 
+$(TILE_STAMPS)/vt.sum: FORCE
+	$(call flow_digest,$@,flow/scripts/tile_vt_eco.tcl,$(TILE_CONFIG),Post-route Vt swaps)
+
 $(TILE_STAMPS)/final.sum: FORCE
 	$(call flow_digest,$@,,$(TILE_CONFIG),$(FINAL_SECTIONS))
 
@@ -123,7 +126,18 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_STAMPS)/cts.sum
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_STAMPS)/route.sum
 	$(TILE_FLOW) do-route
 
-$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds &: $(TILE_RESULTS)/5_route.odb $(TILE_STAMPS)/final.sum
+# Vt swaps at near-critical setup ends on the routed extraction
+# (flow/scripts/tile_vt_eco.tcl). The sessions read the router's copy,
+# 5_3_fillcell.odb, and the result replaces 5_route.odb, which the finish
+# reads; 5_5_vt.odb is touched after the copy so that it stays the newer.
+$(TILE_RESULTS)/5_5_vt.odb: $(TILE_RESULTS)/5_route.odb $(TILE_STAMPS)/vt.sum
+	$(TILE_FLOW) run RUN_SCRIPT=flow/scripts/tile_vt_eco.tcl RUN_LOG_NAME_STEM=5_5_vt_extract TILE_VT_STEP=extract
+	$(TILE_FLOW) run RUN_SCRIPT=flow/scripts/tile_vt_eco.tcl RUN_LOG_NAME_STEM=5_5_vt TILE_VT_STEP=measure
+	$(TILE_FLOW) run RUN_SCRIPT=flow/scripts/tile_vt_eco.tcl RUN_LOG_NAME_STEM=5_5_vt_apply TILE_VT_STEP=apply
+	cp $@ $(TILE_RESULTS)/5_route.odb
+	touch $@
+
+$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds &: $(TILE_RESULTS)/5_5_vt.odb $(TILE_STAMPS)/final.sum
 	$(TILE_FLOW) do-finish
 	$(TILE_FLOW) do-gds
 

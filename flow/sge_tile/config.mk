@@ -86,6 +86,13 @@ export SETUP_SLACK_MARGIN     = 0
 export SLEW_MARGIN            = 40
 
 # -----------------------------------------------------------------------------
+# Post-route Vt swaps
+# -----------------------------------------------------------------------------
+# Setup ends under this many ps at SS on the routed extraction take SLVT
+# cells on their paths (flow/scripts/tile_vt_eco.tcl)
+export TILE_VT_TARGET         = 5
+
+# -----------------------------------------------------------------------------
 # Timing views
 # -----------------------------------------------------------------------------
 # The engine's sign-off reads a typical view of the tile beside the slow and
