@@ -20,8 +20,65 @@ set file [open $marker]
 set violations [string trim [read $file]]
 close $file
 
+# Router violations that the route and the ECO both left: the nets named in
+# them lose their wires and are routed again with the violation's layer and
+# the one above it blocked around the marker. On the release build after
+# the macro hold change, the router and the ECO both left one short on M6
+# between a hold buffer's net and u_tile2's obstruction, where the net
+# dropped from M7 over the tile's corner into the 0.86 um that the tile's M6
+# obstruction leaves free at its edge, and a whole detailed route of every
+# net (21 minutes, 64 iterations) left it too.
+proc blocked_reroute { drc_report route_args out_report } {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set report [open $drc_report]
+  set text [read $report]
+  close $report
+  set nets [dict create]
+  set obstructions {}
+  set margin [ord::microns_to_dbu 1.5]
+  foreach { all sources x1 y1 x2 y2 layer_name } [regexp -all -inline -line \
+      {srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    foreach { token name } [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set nets $name $net
+      }
+    }
+    set layer [$tech findLayer $layer_name]
+    set above [$tech findRoutingLayer [expr { [$layer getRoutingLevel] + 1 }]]
+    foreach blocked [list $layer $above] {
+      if { $blocked eq "NULL" } {
+        continue
+      }
+      lappend obstructions [odb::dbObstruction_create $block $blocked \
+        [expr { [ord::microns_to_dbu $x1] - $margin }] [expr { [ord::microns_to_dbu $y1] - $margin }] \
+        [expr { [ord::microns_to_dbu $x2] + $margin }] [expr { [ord::microns_to_dbu $y2] + $margin }]]
+    }
+  }
+  if { [dict size $nets] == 0 } {
+    return -1
+  }
+  dict for { name net } $nets {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco reroute: $name routed again around its violation"
+  }
+  log_cmd detailed_route {*}$route_args -output_drc $out_report -verbose 1
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set left 0
+  if { [file exists $out_report] } {
+    set report [open $out_report]
+    set left [regexp -all -line {^violation type} [read $report]]
+    close $report
+  }
+  return $left
+}
+
 if { $violations > 0 } {
-  puts "eco reroute: the ECO left $violations router violations, routing every net again"
   set route_args {}
   append_env_var route_args dbProcessNode -db_process_node 1
   append_env_var route_args OR_SEED -or_seed 1
@@ -33,12 +90,16 @@ if { $violations > 0 } {
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   set drc_report $::env(REPORTS_DIR)/5_5_eco_reroute_drc.rpt
   remove_fillers
-  log_cmd detailed_route {*}$route_args -output_drc $drc_report -verbose 1
-  set left 0
-  if { [file exists $drc_report] } {
-    set report [open $drc_report]
-    set left [regexp -all -line {^violation type} [read $report]]
-    close $report
+  set left [blocked_reroute $::env(REPORTS_DIR)/5_4_eco_drc.rpt $route_args $drc_report]
+  if { $left != 0 } {
+    puts "eco reroute: $left violations left around the blocked markers, routing every net again"
+    log_cmd detailed_route {*}$route_args -output_drc $drc_report -verbose 1
+    set left 0
+    if { [file exists $drc_report] } {
+      set report [open $drc_report]
+      set left [regexp -all -line {^violation type} [read $report]]
+      close $report
+    }
   }
   if { ![design_is_routed] || $left > 0 } {
     error "eco reroute: $left router violations left, see $drc_report"
