@@ -23,6 +23,10 @@ set tile_aspect           1.2
 set engine_aspect         1.5
 set aspect_tolerance      0.01
 
+# Outlines fixed at RTL freeze, width and height in um
+set tile_outline          {162.000 135.000}
+set engine_outline        {432.864 288.900}
+
 set channel_limit_um      12.0
 set tile_layer            M6
 set engine_layer          M7
@@ -112,6 +116,17 @@ proc check_aspect { label block target } {
   check "$label outline aspect" \
     [expr { abs($ratio - $target) <= $::aspect_tolerance * $target }] \
     [format "%.3f:1 (target %.1f:1)" $ratio $target]
+}
+
+proc check_outline { label block target } {
+  set die    [$block getDieArea]
+  set units  [$block getDbUnitsPerMicron]
+  set width  [expr { double([$die dx]) / $units }]
+  set height [expr { double([$die dy]) / $units }]
+  lassign $target target_width target_height
+  check "$label outline" \
+    [expr { abs($width - $target_width) < 0.0005 && abs($height - $target_height) < 0.0005 }] \
+    [format "%.3f x %.3f um (fixed %.3f x %.3f um)" $width $height $target_width $target_height]
 }
 
 proc check_layer { label settings target } {
@@ -305,6 +320,7 @@ set units    [$block getDbUnitsPerMicron]
 set die      [$block getDieArea]
 
 check_aspect tile $block $tile_aspect
+check_outline tile $block $tile_outline
 
 # ----- Utilization
 # The floorplan figure: the netlist's cells after the scan swap, taps and
@@ -388,6 +404,7 @@ if { !$engine_given } {
   set die      [$block getDieArea]
 
   check_aspect engine $block $engine_aspect
+  check_outline engine $block $engine_outline
 
   # ----- Tiles and channels
   set boxes [dict create]

@@ -64,6 +64,15 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
 
 set die_width  [expr { ceil($die_width / $width_step) * $width_step }]
 set die_height [expr { ceil($die_height / $height_step) * $height_step }]
+
+# The outline was fixed at RTL freeze, and the derivation above is only
+# reported beside it. After the macro hold change the derived die came out
+# one width step narrower (161.568 um), under the outline goal, and the
+# engine's outline, which follows the tile's, with it.
+if { [info exists ::env(TILE_OUTLINE)] && $::env(TILE_OUTLINE) ne "" } {
+  puts "tile outline: derived die [format %.3f $die_width] x [format %.3f $die_height] um, fixed $::env(TILE_OUTLINE)"
+  lassign $::env(TILE_OUTLINE) die_width die_height
+}
 set core_area  [expr { ($die_width - 2.0 * $margin_x) * ($die_height - 2.0 * $margin_y) }]
 
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]

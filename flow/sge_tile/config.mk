@@ -48,6 +48,8 @@ export SYNTH_HIERARCHICAL     = 0
 # -----------------------------------------------------------------------------
 export TILE_UTILIZATION       = 54
 export TILE_ASPECT_RATIO      = 1.2
+# Die width and height fixed at RTL freeze (tile_outline.tcl)
+export TILE_OUTLINE           = 162.000 135.000
 export PRE_FLOORPLAN_TCL      = flow/scripts/tile_outline.tcl
 export POST_FLOORPLAN_TCL     = flow/scripts/tile_floorplan.tcl
 export SCAN_SWAP_TCL         ?= flow/scripts/scan_swap.tcl
