@@ -592,9 +592,13 @@ A scan test takes the order below.
 7. After the last pattern, lower scan_en and then scan_mode with the clocks
    stopped, assert both resets, start the functional clocks and release the
    resets as at power-up.
-8. Load the weights and vectors again before the next job. A shift can leave
-   the macros written (section 9), so their contents are lost across a scan
-   test.
+8. On release 1.0, load the weights and vectors again before the next job.
+   A shift can leave its macros written (section 9), so their contents are
+   lost across a scan test. The RTL from commit f7475b1 on keeps every
+   macro disabled from the first shift until the reset of step 7 has been
+   seen for eight core_clk cycles, and keeps their contents; on engine-32,
+   built from it, the shift workload's result check passes on the final
+   netlist. That build is not a release.
 
 scan_en must have settled at every scan flop and clock gate before the next
 clock edge. At SS its latest SE pin settles 0.88 ns after the edge at the
@@ -1470,9 +1474,12 @@ their figures and runs, and what is closed and open.
   which is a scan flop, so when the shift leaves it at 1 the BIST runs on
   the shifted data for a few cycles before the reset reaches it, and writes
   its first March C+ element into the vector buffer. The tiles' hold has the
-  same fault. Until the RTL is changed, the test controller must treat every
-  macro's contents as lost after a scan shift, and reload the weights and
-  vectors after the reset that follows it.
+  same fault. On release 1.0 the test controller must treat every macro's
+  contents as lost after a scan shift, and reload the weights and vectors
+  after the reset that follows it. The RTL fix (commit f7475b1,
+  runs/macro-hold.rst) clears the hold only after eight consecutive reset
+  cycles after scan_en falls. On engine-32, built from it but not a
+  release, the shift workload passes at 0.721% of IR drop and 114.4 mW.
 - The top's groups are balanced with the tile's tree entered as a fixed
   169 ps of early arrival and 187 to 233 ps of late arrival from its clock
   pin (make tile-latency on tile-13). A tile hardened again needs both

@@ -24,118 +24,122 @@ Release 1.0 is commit 2c8ff03. `make signoff` rebuilt both levels from that
 commit in a clean checkout with an empty build folder (tile-15 and
 engine-31, runs/release-1.0.rst), and the hand-off views were written from
 those layouts at commit 32422c2, whose changes touch only the hand-off
-scripts and documents.
+scripts and documents. The tile signs off there (SIGNOFF PASS, 28 checks,
+release bars 29). The engine does not: setup at SS misses by 14.5 ps, 9
+pins miss the slew limit, and its shift workload fails through a design
+fault of the macro hold, which the notes for integration describe.
 
-The tile signs off: SIGNOFF PASS with 28 checks, and its release bars pass
-(29 checks). Its final netlist is byte-equal to tile-13's and tile-14's.
+The latest build, engine-32 with tile-16 at commit f7b4414
+(runs/engine-32.rst and runs/tile-16.rst), is not a release. It carries the
+RTL fix of the macro hold (runs/macro-hold.rst), the clock trim ahead of the
+post-route ECO, the ECO's wider setup target and a post-route Vt swap stage
+at the tile. At sign-off both levels pass every check but the outline goal
+(and, at the engine, the level check that follows from the tile's run):
+setup +2.0 ps at SS and hold +4.3 ps at FF at the engine, +7.0 ps and
++6.2 ps at the tile, no slew miss, and the shift workload passes on the
+final netlist with 0.721% of IR drop. Three of the project's own checks
+fail there: the clock report (insertion 616.7 ps, skew 114.2 ps), the
+stagger spacing at FF (232.2 ps) and flat timing (setup -4.7 ps at SS).
 
-The engine does not sign off. Its sign-off fails by two classes, setup at
-SS (-14.5 ps at 4 endpoints in the BIST failure record) and slew (9 pins
-over 0.32 ns at SS on one net of the output buffer's write data), and its
-shift workload fails on the final netlist through a design fault found in
-this run (below). Its release bars fail on the same two classes, with 28
-checks passed. Hold (+6.3 ps at FF), clocks, IR drop, routing, DRC and
-LVS pass, as do the clock report, the stagger spacing, the chain shift and
-the other checks on the final layout. engine-30, the run before it, missed
-setup by 5.6 ps alone (runs/engine-30.rst), and engine-25, on the first
-pass's clock tree, is the last engine that signed off (runs/history.rst).
+Two causes remain, and the committed flow addresses both, but no build of
+it has run yet:
+
+- the tile's outline, which the flow derived from the synthesized area,
+  came out one width step narrower after the RTL change (161.568 um
+  against the frozen 162.000 um), and the engine's with it. It is fixed in
+  the flow from commit 3a8766f, and the floorplan check in CI now holds
+  both outlines;
+- two clock pin buffers that the ECO put below tile 2's reduction gates
+  after the trim made their registers the top's latest, which fails the
+  clock report and the stagger spacing. The ECO now puts a copy of the
+  net's driver beside such pins, so that their registers keep their depth.
 
 ### Targets
 
-Figures at SS (0.63 V, 100 C, 5% derate) unless a corner is named, from
-the release run at commit 2c8ff03: engine-31 and tile-15. runs/runs.csv
-and runs/signoff.csv hold the runs' figures, and runs/ a record of each
-run.
+Figures at SS (0.63 V, 100 C, 5% derate) unless a corner is named, from the
+layouts named in each column. runs/runs.csv and runs/signoff.csv hold the
+runs' figures, and runs/ a record of each run.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | engine-32, tile-16 (f7b4414) | Release 1.0: engine-31, tile-15 (2c8ff03) |
 |---|---|---|---|
-| Scatter rate, slowest tile | at least 2.2 nonzeros per cycle | 2.273 | bench workload, engine-31 sign-off |
-| Job-to-job rate | reported only | 0.930 nonzeros per cycle | bench workload, engine-31 sign-off |
-| Testbench and coverage | every run passes; 90% lines and branches | every run passes; 100% lines and branches at both levels | engine-31 and tile-15 sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control | engine 27 of 30 and 19 of 20, tile 28 of 30 and 15 of 20 | engine-31 and tile-15 sign-off |
-| Tile sign-off, whole run | every check passes | SIGNOFF PASS, 28 checks; release bars pass, 29 | tile-15 |
-| Tile slack, four modes | not negative | setup +3.0 ps at SS, hold +10.4 ps at FF | tile-15 sign-off |
-| Tile clocks | sign-off's clock checks | port register skew 15.8 ps (mean 202.6 ps), clock slew 44.0 ps at TT | tile-15 sign-off |
-| Tile IR drop | at most 0.4% (0.5% at 1.25 times each workload) | 0.227% functional (88.7 mW), 0.066% shift (25.0 mW) | tile-15 sign-off and shift run |
-| Engine sign-off, whole run | every check passes | SIGNOFF FAIL, 27 checks passed; slack and electrical fail | engine-31 |
-| Engine setup slack | not negative | -14.5 ps in func and mbist, 4 endpoints, u_bist.fold_tile[1] into the failure record | engine-31 sign-off |
-| Engine hold slack | not negative, SS and FF | +6.3 ps at FF, every mode | engine-31 sign-off |
-| Engine slew | 0.32 ns | 0.330 ns at SS (9 pins), 0.341 ns at FF (19 pins), one net of the output buffer's write data | engine-31 sign-off |
-| Engine clock slew at TT | at most 60 ps | 53.5 ps | engine-31 sign-off |
-| Engine port register skew | 5% of the period (55.6 ps) | 26.3 ps | engine-31 sign-off |
-| Engine gate simulation | every run on both netlists | 24 of 24 | engine-31 sign-off |
-| Engine DRC, LVS, routing | pass | pass | engine-31 sign-off |
-| Engine IR drop, function | at most 2% (2.5% at 1.25 times the workload) | 1.547% (378.2 mW) | engine-31 sign-off |
-| Engine IR drop, shift | at most 2% at the shift workload | not measured: the workload fails its result check on the final netlist (engine-30: 0.771%, 114.6 mW) | engine-31 shift run |
-| core_clk insertion delay | at most 595 ps | 585.0 ps at u_bist.record_address[5] | clock-report, engine-31 |
-| Skew across the hierarchy | at most 100 ps | 89.7 ps (495.3 to 585.0 ps) | clock-report, engine-31 |
-| Stagger spacing, rising edges | at least 250 ps, FF and SS, group 4 to group 0 included | FF 278.8 ps between the top and tile 0, 287.7 to 303.5 ps between the tiles, 2,176.4 ps from group 4 to group 0; SS 519.8 ps at the least | stagger-spacing, stagger-spacing-ss, engine-31 |
-| Flat timing, four modes, SS and FF | not negative | setup -14.5 ps at SS in func and mbist (4 endpoints, the BIST failure record, as at sign-off); hold +6.3 ps at FF; shift and capture pass at SS and FF | flat-timing, engine-31 |
-| SLVT share | at most 28% a level | tile 5.93%, top 6.40% | check-vt, engine-31 |
-| Chain shift and four-state reset on the final netlists | pass | pass at FF and SS, 16 chains; reset pass | make netsim, engine-31 |
-| Chain file against the scan description and netlist trace | no difference | 30,152 elements agree | scan-chains-compare, engine-31 |
-| scan_en settle at SS and FF | reported | 880.0 and 598.7 ps | scan-enable-settle, engine-31 |
-| Scan chains | 16, lengths within 5% | 1,880 or 1,881 flops | scan-chains, engine-31 |
-| Liberty views against flat timing | within 10 ps | every arc within 10 ps at SS and FF, 2,472 a corner, the worst 2.3 ps at SS and 1.9 ps at FF; early clock-to-output against the early views | handoff-check, engine-31 |
-| Cell count | about 120,000 | 36,363 at the top without taps, fill and macros (5,260 hold buffers), 47,075 a tile | engine-31 and tile-15 |
-| SRAM macros | 47 | 47 | design |
+| Scatter rate, slowest tile | at least 2.2 nonzeros per cycle | 2.273 | 2.273 |
+| Job-to-job rate | reported only | 0.930 nonzeros per cycle | 0.930 |
+| Testbench and coverage | every run passes; 90% lines and branches | every run passes; 100% at both levels | the same |
+| Mutants | 26 of 30, and 14 of 20 in control | engine 27 of 30 and 19 of 20, tile 28 of 30 and 15 of 20 | the same |
+| Tile sign-off | every check passes | SIGNOFF FAIL, 27 passed; only the outline goal fails (21,812 um2, limit 21,860 to 21,880) | SIGNOFF PASS, 28; release bars pass, 29 |
+| Tile slack, four modes | not negative | setup +7.0 ps, hold +6.2 ps at FF | +3.0 ps, +10.4 ps |
+| Tile clocks | sign-off's clock checks | port register skew 17.5 ps, clock slew 42.0 ps at TT | 15.8 ps, 44.0 ps |
+| Tile IR drop | at most 0.4% | 0.233% functional (88.5 mW), 0.067% shift (24.9 mW) | 0.227%, 0.066% |
+| Engine sign-off | every check passes | SIGNOFF FAIL, 25 passed; slack and electrical failed only on pending rows that no longer fail, levels and goals on the outline | SIGNOFF FAIL, 27 passed; slack and electrical |
+| Engine setup slack | not negative | +2.0 ps (core_rst_n to m_axis_tvalid) | -14.5 ps at 4 endpoints |
+| Engine hold slack | not negative, SS and FF | +4.3 ps at FF | +6.3 ps |
+| Engine slew | 0.32 ns | pass | 0.330 ns at 9 pins |
+| Engine clock slew at TT | at most 60 ps | 46.4 ps | 53.5 ps |
+| Engine port register skew | 5% of the period (55.6 ps) | 36.5 ps | 26.3 ps |
+| Engine gate simulation | every run on both netlists | 24 of 24 | 24 of 24 |
+| Engine DRC, LVS, routing | pass | pass | pass |
+| Engine IR drop, function | at most 2% | 1.550% | 1.547% (378.2 mW) |
+| Engine IR drop, shift | at most 2% | 0.721% (114.4 mW) | not measured: the workload failed its result check |
+| Outline | tile 162.000 x 135.000 um, engine 432.864 x 288.900 um | tile 161.568 x 135.000, engine 432.000 x 288.360 (fail) | met |
+| core_clk insertion delay | at most 595 ps | 616.7 ps (fail) | 585.0 ps |
+| Skew across the hierarchy | at most 100 ps | 114.2 ps (fail) | 89.7 ps |
+| Stagger spacing, rising edges | at least 250 ps, FF and SS | FF 232.2 ps between the top and tile 0 (fail), 291.2 to 300.5 ps between the tiles; SS 494.3 ps | FF 278.8 ps; SS 519.8 ps |
+| Flat timing, four modes, SS and FF | not negative | setup -4.7 ps at SS in func and mbist (fail); hold pass | setup -14.5 ps (fail) |
+| SLVT share | at most 28% a level | tile 4.85%, top 6.22% | 5.93%, 6.40% |
+| Chain shift and four-state reset on the final netlists | pass | pass at FF and SS; reset pass | pass |
+| Chain file against the netlist trace | no difference | 30,152 elements agree | the same |
+| scan_en settle at SS and FF | reported | 924.1 and 624.2 ps | 880.0 and 598.7 ps |
+| Liberty views against flat timing | within 10 ps | not run on these layouts | every arc within 2.3 ps |
+| Cell count | about 120,000 | top 37,225 (6,306 hold buffers), tile 46,414 | 36,363, 47,075 |
+| SRAM macros | 47 | 47 | 47 |
 
 ### What is closed and what is open
 
 Closed: the specification, the interface and the design review table; the
-reference and cycle models; the RTL, frozen at 91f1037 with one later
-change (f78e54f); the testbench, its mutants and coverage, in CI;
-constraints for the four modes at both levels; scan insertion and
-stitching; the tile through GDS and its whole sign-off in function and
-shift; the designed top clock distribution, whose insertion delay, skew
-across the hierarchy and stagger spacing meet their limits; the project's
-checks, each with a planted-fault input; the hand-off views with early and
-late Liberty (make handoff, handoff-check); the chain file, scan_en settle
-time and shift power analysis; `make signoff`; release 1.0.
+reference and cycle models; the RTL, frozen at 91f1037 with two later
+changes (f78e54f, and the macro hold count at f7475b1); the testbench, its
+mutants and coverage, and the shift_state run, in CI; constraints for the
+four modes at both levels; scan insertion and stitching; the designed top
+clock distribution; the project's checks, each with a planted-fault input;
+the hand-off views with early and late Liberty (make handoff,
+handoff-check); the chain file, scan_en settle time and shift power
+analysis; `make signoff`; release 1.0.
 
 Open, each in signoff/pending with its figure:
 
-- the engine's setup at SS, -14.5 ps at 4 endpoints into the BIST failure
-  record in the west strip. The post-route ECO closed these paths on the
-  route's extraction, and the clock trim, which runs after it and judges
-  arrivals only, then made their capture clock 17.4 ps earlier;
-- the engine's slew, 9 pins over 0.32 ns at SS on one buffer's net of 64
-  loads in the output buffer's write data multiplexer, which the ECO leaves
-  because its driver lies near;
-- the shift workload on the final netlist (power and IR drop in shift at
-  the engine), which fails its result check at bench seed 3 through the
-  macro hold fault below;
-- flat timing, which misses setup on the same paths (-14.5 ps at SS at 4
-  endpoints);
+- the outline goals at both levels on engine-32 and tile-16, and the
+  engine's level check behind the tile's run. The flow fixes the outline
+  from 3a8766f;
+- the clock report, the stagger spacing at FF and flat timing on engine-32;
+- a release with the macro hold fix: both levels at SIGNOFF PASS on one
+  clean build, which needs a full rebuild from the committed flow;
 - the cell count, about 1.9 times the plan's 120,000 (runs/lanes.rst).
 
 ## Known weaknesses
 
 Found by runs, probes or reasoning.
 
-- The macro hold that keeps the SRAMs disabled after a scan shift clears on
-  u_clocking.core_rst, which is a scan flop. When the shift leaves it at 1,
-  the hold clears at the first functional edge, before the reset has
-  reached the BIST, and the BIST writes its first March element into the
-  vector buffer with the data that the shift left in it. Loaded weights or
-  vectors are then lost across a shift and reset. The tile's hold has the
-  same fault. Found on engine-31's shift workload (22 beats of Y0 wrong at
-  seed 3; engine-30's netlist fails at seed 2); the RTL bench cannot show
-  it, since the RTL has no chains. It needs an RTL change.
-- The clock trim runs after the post-route ECO and judges arrivals only,
-  so its swaps can undo the ECO's setup repair (engine-31).
-- Hold at FF is +6.3 ps on engine-31, inside the 5 ps that the flow aims to
-  keep, with 5,260 hold buffers at the top.
-- The ECO's useful skew delays SRAM clock pins too, bounded by the latest
-  register's arrival at the time of the pass, and the clock report's
-  insertion limit counts flops only.
+- Release 1.0's netlists carry the macro hold fault: a shift can leave the
+  reset registers and the BIST so that the BIST writes the vector buffer
+  and the tiles' macros before the reset lands. The test controller must
+  reload the weights and vectors after a scan test on that release. The RTL
+  fix at f7475b1 is in engine-32, whose shift workload passes; the
+  shift_state bench run emulates the shifted state on the RTL and does not
+  model every register or a capture phase (runs/macro-hold.rst).
+- engine-32 keeps less than the 5 ps of setup and hold slack that the flow
+  aims for at sign-off (+2.0 and +4.3 ps).
+- The post-route ECO's clock pin repair now copies the net's driver; that
+  form has run on engine-32's routed database only as a trial and has not
+  been signed off.
+- The tile's Vt swap stage leaves every cell on a port's path as it is, so
+  a near-critical port path is not helped there.
 - The branches are balanced on placement estimates with the tile's tree
   entered as fixed figures (tile-13); a tile hardened again needs them
-  measured again.
+  measured again (tile-16 was not measured).
 - Flat timing counts core_clk port budgets from the register nearest the
   mean of every register it sees, the tiles' included; sign-off and the
   chip count from the top level's registers alone (specification, section
-  "Port timing reference").
+  "Port timing reference"). engine-32's flat timing miss is of that kind.
 - The early Liberty views take each clock-to-output delay from the earliest
   arrival at the view's own reference load and slew, and keep the late
   view's transition tables.
@@ -147,12 +151,15 @@ Found by runs, probes or reasoning.
   macro enable while idle), and one of the control draw (a bit of tile 0's
   round-robin pointer, which changes only the grant order that the
   interface leaves free).
-- scan_en needs most of a core_clk period to settle at SS (880.0 ps on
-  engine-31), so the tester stretches the shift cycle in which it changes.
+- scan_en needs most of a core_clk period to settle at SS (924.1 ps on
+  engine-32), so the tester stretches the shift cycle in which it changes.
 - The top waits a fixed 8 cycles after a BIST start and 15 after a reset or
   BIST before reading tile status; both rest on the tile's port latency.
 - The trunks keep the default width (the kit's width table allows no double
-  width on M4 to M7) and route on M4 to M7 with twice the spacing.
+  width on M4 to M7) and route on M4 to M7 with twice the spacing. M7 over
+  the tiles is open to the top's signals, and a net that dropped from it
+  into the edge of a tile's M6 obstruction needed the ECO's blocked
+  reroute on engine-32.
 - No ATPG was run and fault coverage is not measured.
 - Only LANES = 4 runs in the engine bench.
 
@@ -182,9 +189,10 @@ coverage is not measured.
 The test command is `make ci`: signoff's design, bench and mutant checks and
 its coverage check at both levels, the tile's flow through global placement
 with the placement checks, `signoff --early` at both levels and the floorplan
-and scan target check. The benches run beside the flow steps. At ccd2873
-CI took 17 minutes beside a sign-off run, 9 of 9 steps passed (place-tile
-563 s, bench-engine 471 s).
+and scan target check, and the shift_state bench run. The benches run
+beside the flow steps. At f7b35eb CI took 18 minutes beside a build, 10 of
+10 steps passed (place-tile 562 s, bench-engine 431 s, bench-shift-state
+176 s).
 
 `make signoff` rebuilds both levels from the committed files to GDS, the
 engine's post-route ECO and clock trim included, and then runs sign-off at
@@ -196,7 +204,7 @@ products go to build/, which may be a link to a cache folder.
 | Target | Result |
 |---|---|
 | make bench | Verilator build and the bench runs |
-| make tile, make engine | Each level to GDS, every stage before it as needed; engine includes the post-route ECO and clock trim (ENGINE_ECO=0 leaves them out) |
+| make tile, make engine | Each level to GDS, every stage before it as needed; tile includes its post-route Vt swaps, engine the clock trim and post-route ECO (ENGINE_ECO=0 leaves them out) |
 | make abstract-tile, tile-latency | Tile LEF and Liberty, one corner a session; the tile's mean early clock arrival at SS |
 | make trunk-trial, clock-estimate, clock-picture, layout-picture | Trial trunks on the placed engine; core_clk arrivals before routing; the pictures of the clock distribution and of the routed engine |
 | make signoff-tile, signoff-engine, signoff-tile-shift, signoff-engine-shift | Whole sign-off runs, and power and IR drop under the shift workload |
@@ -207,9 +215,9 @@ products go to build/, which may be a link to a cache folder.
 | make handoff, handoff-check | The hand-off views with their manifest; the engine's Liberty against flat timing at the ports |
 | make synth-units, unit-cells | Cells by unit from hierarchical synthesis of both levels (runs/lanes.rst) |
 
-On this machine (15 cores, 8 threads a run) the release run's tile took 71
-minutes from synthesis to GDS and 2 more for its views, and the engine 97
-minutes from synthesis to GDS: placement 8 minutes, the tree 4, global
-routing 4, detailed routing 47, the post-route ECO 26 and the clock trim
-and finish 5. The tile's sign-off took 26 minutes and the engine's 54
-(runs/release-1.0.rst).
+On this machine (15 cores, 8 threads a run) engine-32's tile took 53
+minutes from synthesis to GDS, and its engine 12 minutes from synthesis to
+global routing, 36 for detailed routing, 2 for the clock trim, 27 for the
+post-route ECO, 16 for its blocked reroute and 4 for the finish. The
+tile's sign-off took 20 minutes and the engine's 50 (runs/engine-32.rst).
+The release run for 1.0 took 4 hours 3 minutes (runs/release-1.0.rst).
