@@ -1257,8 +1257,15 @@ if { $eco_pass >= 6 } {
             $net_name $placed]
   }
 
-  # A small buffer beside each clock pin over the limit, for it and the
-  # net's other sinks within CLOCK_PIN_RADIUS of it
+  # A copy of the net's driver beside each clock pin over the limit, on the
+  # driver's own input, for it and the net's other sinks within
+  # CLOCK_PIN_RADIUS of it. The copy keeps the sinks at their depth in the
+  # tree. A buffer below the net, as before engine-33, put a level under
+  # clock arrivals that the trim had already balanced: on engine-32 two of
+  # them at tile 2's reduction gates (71.2 and 74.7 ps at SS) made their
+  # registers the latest of the top, 616.7 ps (insertion limit 595 ps,
+  # skew 114.2 ps), and cut the stagger spacing from the top to tile 0 to
+  # 232.2 ps at FF. A driver that is not a buffer still gets a buffer below.
   dict for { net_name iterms } $clock_pins {
     set net [$block findNet $net_name]
     set taken [dict create]
@@ -1287,9 +1294,27 @@ if { $eco_pass >= 6 } {
       set cy [expr { round([tcl::mathop::+ {*}[lmap o $group { lindex [$o getAvgXY] 2 }]] / double([llength $group])) }]
       set pins [lmap o $group { get_pins "[[$o getInst] getName]/[[$o getMTerm] getName]" }]
       set name eco_clock_pin_$clock_pin_buffers
-      insert_buffer -buffer_cell $clock_pin_buffer -load_pins $pins \
-        -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] -buffer_name $name -net_name ${name}_net
-      set new_net [[lindex $group 0] getNet]
+      set driver_inst [[$net getFirstOutput] getInst]
+      set driver_in   [$driver_inst findITerm A]
+      set driver_out  [$driver_inst findITerm Y]
+      if { [string match BUF* [[$driver_inst getMaster] getName]] && $driver_in ne "NULL" && $driver_out ne "NULL"
+           && [$driver_in getNet] ne "NULL" } {
+        set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
+        $copy setLocation $cx $cy
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect [$driver_in getNet]
+        dict set clock_split [[$driver_in getNet] getName] 1
+        set new_net [odb::dbNet_create $block ${name}_net]
+        [$copy findITerm Y] connect $new_net
+        foreach o $group {
+          $o disconnect
+          $o connect $new_net
+        }
+      } else {
+        insert_buffer -buffer_cell $clock_pin_buffer -load_pins $pins \
+          -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] -buffer_name $name -net_name ${name}_net
+        set new_net [[lindex $group 0] getNet]
+      }
       $new_net setSigType CLOCK
       dict set split_parents [$new_net getName] $net_name
       dict set clock_split [$new_net getName] 1
