@@ -955,40 +955,44 @@ puts "eco: $hold_swapped hold buffers swapped to SLVT at setup misses"
 # that misses setup at SS, its launching register included, takes the SLVT
 # cell of the same footprint, in two rounds. The routes stay as they are.
 # Hold buffers keep their Vt, as their delay is what they are there for.
-set vt_swaps 0
-for { set round 0 } { $round < 2 } { incr round } {
-  set swaps [dict create]
-  foreach path_end [violating_ends slow max $setup_target] {
-    if { [sta::time_sta_ui [$path_end slack]] >= $setup_target } {
-      continue
-    }
-    foreach pin [[$path_end path] pins] {
-      set iterm [sta::sta_to_db_pin $pin]
-      if { $iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal] } {
+proc swap_setup_vt { stage } {
+  set swapped 0
+  for { set round 0 } { $round < 2 } { incr round } {
+    set swaps [dict create]
+    foreach path_end [violating_ends slow max $::setup_target] {
+      if { [sta::time_sta_ui [$path_end slack]] >= $::setup_target } {
         continue
       }
-      set net [$iterm getNet]
-      set inst [$iterm getInst]
-      if { $net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match hold* [$inst getName]] } {
+      foreach pin [[$path_end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if { $iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal] } {
+          continue
+        }
+        set net [$iterm getNet]
+        set inst [$iterm getInst]
+        if { $net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match hold* [$inst getName]] } {
+          continue
+        }
+        if { [regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base] } {
+          dict set swaps [$inst getName] ${base}_ASAP7_75t_SL
+        }
+      }
+    }
+    if { [dict size $swaps] == 0 } {
+      break
+    }
+    dict for { name cell } $swaps {
+      if { [[ord::get_db] findMaster $cell] eq "NULL" } {
         continue
       }
-      if { [regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base] } {
-        dict set swaps [$inst getName] ${base}_ASAP7_75t_SL
-      }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+      incr swapped
     }
+    puts "eco: Vt round $round $stage, [dict size $swaps] cells on setup misses"
   }
-  if { [dict size $swaps] == 0 } {
-    break
-  }
-  dict for { name cell } $swaps {
-    if { [[ord::get_db] findMaster $cell] eq "NULL" } {
-      continue
-    }
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
-    incr vt_swaps
-  }
-  puts "eco: Vt round $round, [dict size $swaps] cells on setup misses"
+  return $swapped
 }
+set vt_swaps [swap_setup_vt "at the misses"]
 puts "eco: $vt_swaps cells swapped to SLVT"
 
 # -----------------------------------------------------------------------------
@@ -1437,6 +1441,13 @@ foreach pin [expr { $eco_pass >= 4 ? {} : [slew_pins] }] {
   incr long_wire_buffers
 }
 puts "eco: $slew_buffers slew buffers, $long_wire_buffers of them on long wires"
+
+# The slew pass's cells and clock pin copies move arrivals after the first
+# swaps. On engine-32's route the pass with the copies left -1.1 ps at 5
+# ends on its own extraction, so the ends under the target are swapped again.
+set late_swaps [swap_setup_vt "after the slew pass"]
+incr vt_swaps $late_swaps
+puts "eco: $late_swaps more cells swapped to SLVT after the slew pass"
 
 # Margins
 # Against sign-off on engine-11, the extraction here read setup 4 ps

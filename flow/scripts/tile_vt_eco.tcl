@@ -198,6 +198,51 @@ for { set round 0 } { $round < 3 } { incr round } {
 }
 puts "tile vt: [llength $swaps] cells swapped to SLVT"
 
+# Slews over the limit on the routed extraction: each driver of such a pin
+# takes SLVT too, on the ports' paths as well, since the views are written
+# after this stage. A tile on the frozen outline (the probe after tile-16)
+# read 11 scan enable pins of the walker at 0.328 ns at SS at sign-off
+# (limit 0.32 ns), with no post-route repair of its own.
+proc slew_drivers { } {
+  set drivers [dict create]
+  with_output_to_variable report "report_check_types -max_slew -violators -scenes slow"
+  foreach { line name } [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $report] {
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { $net eq "NULL" || [$net getFirstOutput] eq "NULL" } {
+      continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    if { [regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]
+         && [[ord::get_db] findMaster ${base}_ASAP7_75t_SL] ne "NULL" } {
+      dict set drivers [$inst getName] ${base}_ASAP7_75t_SL
+    }
+  }
+  return $drivers
+}
+# The limit is held 10% inside the kit's 320 ps in this session, which
+# never writes the database, since sign-off read that probe a few percent
+# above the flow's extraction.
+set_max_transition 290 [current_design]
+set slew_swaps 0
+for { set round 0 } { $round < 2 } { incr round } {
+  set drivers [slew_drivers]
+  if { [dict size $drivers] == 0 } {
+    break
+  }
+  dict for { name cell } $drivers {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+    lappend swaps [list $name $cell]
+    incr slew_swaps
+  }
+  puts "tile vt: slew round $round, [dict size $drivers] drivers swapped to SLVT"
+}
+with_output_to_variable report "report_check_types -max_slew -violators -scenes slow"
+puts "tile vt: $slew_swaps drivers swapped for slew, [regexp -all -line {\(VIOLATED\)$} $report] slew pins left at SS"
+
 set file [open $swaps_file w]
 puts $file "# Tile Vt swaps, written by flow/scripts/tile_vt_eco.tcl (measure): instance and master"
 foreach swap $swaps {

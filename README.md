@@ -41,8 +41,8 @@ final netlist with 0.721% of IR drop. Three of the project's own checks
 fail there: the clock report (insertion 616.7 ps, skew 114.2 ps), the
 stagger spacing at FF (232.2 ps) and flat timing (setup -4.7 ps at SS).
 
-Two causes remain, and the committed flow addresses both, but no build of
-it has run yet:
+The outline and the first two of these come from two causes, which the
+committed flow addresses, though no build of it has run yet:
 
 - the tile's outline, which the flow derived from the synthesized area,
   came out one width step narrower after the RTL change (161.568 um
@@ -50,9 +50,12 @@ it has run yet:
   the flow from commit 3a8766f, and the floorplan check in CI now holds
   both outlines;
 - two clock pin buffers that the ECO put below tile 2's reduction gates
-  after the trim made their registers the top's latest, which fails the
-  clock report and the stagger spacing. The ECO now puts a copy of the
+  after the trim, which made their registers the top's latest and so fail
+  the clock report and the stagger spacing. The ECO now puts a copy of the
   net's driver beside such pins, so that their registers keep their depth.
+
+The flat timing miss is at m_axis_tready's port budget, which flat timing
+counts from another register than sign-off (known weaknesses, below).
 
 ### Targets
 
@@ -190,9 +193,9 @@ The test command is `make ci`: signoff's design, bench and mutant checks and
 its coverage check at both levels, the tile's flow through global placement
 with the placement checks, `signoff --early` at both levels and the floorplan
 and scan target check, and the shift_state bench run. The benches run
-beside the flow steps. At f7b35eb CI took 18 minutes beside a build, 10 of
-10 steps passed (place-tile 562 s, bench-engine 431 s, bench-shift-state
-176 s).
+beside the flow steps. At 51e70eb CI took 18 minutes beside a build and a
+trial ECO, 10 of 10 steps passed (place-tile 525 s, bench-engine 460 s,
+bench-shift-state 167 s).
 
 `make signoff` rebuilds both levels from the committed files to GDS, the
 engine's post-route ECO and clock trim included, and then runs sign-off at
