@@ -158,14 +158,31 @@ scan_en settle                 --       924.1 ps at SS, 624.2 ps at FF
 Next
 ====
 
-Two causes are left, and both are in the committed flow but not in this
-build:
+Two causes are left, and the committed flow addresses both, but no build
+of it has run:
 
 - the outline, fixed at 162.000 by 135.000 um for the tile from commit
   3a8766f;
-- the ECO's clock pin buffers. From the commit after this record, a clock
-  pin over the ECO's limit gets a copy of its net's driver beside it, on
-  the driver's own input, so that its registers keep their depth in the
-  tree.
+- the ECO's clock pin buffers. From commit 51e70eb, a clock pin over the
+  ECO's limit gets a copy of its net's driver beside it, on the driver's
+  own input, so that its registers keep their depth in the tree, and from
+  94338e6 the setup Vt swaps run again after the slew pass.
 
-Each needs a full rebuild, which this run's time did not leave.
+Both ECO changes ran as trials of the ECO session on this build's trimmed
+route (in a copy of its build folder), judged on the ECO's own extraction
+only, with no reroute session, finish or sign-off:
+
+=====================================  ============  ============  ============
+ECO after                              engine-32     copies        copies, late swaps
+=====================================  ============  ============  ============
+Setup at SS (ends)                     +2.6 ps (0)   -1.1 ps (5)   -1.2 ps (1)
+Hold at FF                             +4.3 ps       +5.6 ps       +5.6 ps
+Cells added                            478           384           384
+Router violations of the ECO's route   1             0             0
+=====================================  ============  ============  ============
+
+With the copies, the ICG clock pins of tile 2's reduction gates read 12.8
+to 20.6 ps of slew at SS, and u_reduce.g_tile[2].g_entry[6].stored[13]
+about 492 ps on the ECO's extraction, inside the east strip's span, where
+the buffers had put it at 616.7 ps at the clock report. The one end left
+at -1.2 ps was not traced.

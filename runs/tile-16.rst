@@ -95,3 +95,19 @@ check (scripts/check_floorplan.tcl, a CI step) now holds both levels'
 outlines: it fails tile-16's and engine-32's placed databases and passes
 tile-13's and engine-30's. A tile on the fixed outline has not been built
 and signed off in this run.
+
+A tile on the fixed outline was built from commit 3a8766f in a build folder
+of its own, beside the sign-off steps, as a probe: its Vt stage found no
+cell to swap off the ports' paths, and ``make signoff-tile`` passed slack
+(72 of 72), clocks, routing, LVS, power and bench, and failed electrical:
+
+.. code-block:: text
+
+   fail slew/func/SS: 11 pins over; worst u_walker.word[8]$_DFFE_PP_/SE 0.3281 ns (at most 0.32), u_walker.word[0]$_DFFE_PP_/SE 0.328 ns (at most 0.32)
+
+The run was stopped there, before DRC, mutants and the goals, to try the
+Vt stage's slew swap (commit 94338e6) on the same route: it changed the
+scan enable net's driver alone and left 43 pins over 290 ps at SS on the
+flow's extraction, so the tile on the frozen outline needs a slew repair
+of its scan enable net after routing, which the flow does not yet have.
+
