@@ -116,6 +116,10 @@ Open, each in signoff/pending with its figure:
 - the clock report, the stagger spacing at FF and flat timing on engine-32;
 - a release with the macro hold fix: both levels at SIGNOFF PASS on one
   clean build, which needs a full rebuild from the committed flow;
+- the tile on the frozen outline: a probe build of it passed slack and
+  failed the slew limit at 11 of the walker's scan enable pins (0.328 ns at
+  SS against 0.32 ns), which the tile's post-route stage does not repair
+  (runs/tile-16.rst);
 - the cell count, about 1.9 times the plan's 120,000 (runs/lanes.rst).
 
 ## Known weaknesses
@@ -131,9 +135,11 @@ Found by runs, probes or reasoning.
   model every register or a capture phase (runs/macro-hold.rst).
 - engine-32 keeps less than the 5 ps of setup and hold slack that the flow
   aims for at sign-off (+2.0 and +4.3 ps).
-- The post-route ECO's clock pin repair now copies the net's driver; that
-  form has run on engine-32's routed database only as a trial and has not
-  been signed off.
+- The post-route ECO's clock pin repair now copies the net's driver, and
+  its setup Vt swaps run again after the slew pass. Both ran only as a
+  trial of the ECO session on engine-32's trimmed route, which left setup
+  -1.2 ps at SS at one end on the ECO's own extraction (runs/engine-32.rst),
+  and neither has been signed off.
 - The tile's Vt swap stage leaves every cell on a port's path as it is, so
   a near-critical port path is not helped there.
 - The branches are balanced on placement estimates with the tile's tree
