@@ -106,8 +106,9 @@ cell to swap off the ports' paths, and ``make signoff-tile`` passed slack
    fail slew/func/SS: 11 pins over; worst u_walker.word[8]$_DFFE_PP_/SE 0.3281 ns (at most 0.32), u_walker.word[0]$_DFFE_PP_/SE 0.328 ns (at most 0.32)
 
 The run was stopped there, before DRC, mutants and the goals, to try the
-Vt stage's slew swap (commit 94338e6) on the same route: it changed the
-scan enable net's driver alone and left 43 pins over 290 ps at SS on the
-flow's extraction, so the tile on the frozen outline needs a slew repair
-of its scan enable net after routing, which the flow does not yet have.
+Vt stage's slew swap (commit 94338e6) on the same route. It changed the
+scan enable net's driver alone, and left 43 pins over the session's
+290 ps at SS on the flow's extraction, under the kit's 320 ps. ``signoff
+run signoff/sge_tile.toml --only electrical`` on the result then passed
+(25 of 25). The probe's other checks were not run again.
 

@@ -118,7 +118,8 @@ Open, each in signoff/pending with its figure:
   clean build, which needs a full rebuild from the committed flow;
 - the tile on the frozen outline: a probe build of it passed slack and
   failed the slew limit at 11 of the walker's scan enable pins (0.328 ns at
-  SS against 0.32 ns), which the tile's post-route stage does not repair
+  SS against 0.32 ns). With the Vt stage's slew swap on the same route its
+  electrical check passed; its whole sign-off has not run
   (runs/tile-16.rst);
 - the cell count, about 1.9 times the plan's 120,000 (runs/lanes.rst).
 
