@@ -69,7 +69,7 @@ runs' figures, and runs/ a record of each run.
 | Job-to-job rate | reported only | 0.930 nonzeros per cycle | 0.930 |
 | Testbench and coverage | every run passes; 90% lines and branches | every run passes; 100% at both levels | the same |
 | Mutants | 26 of 30, and 14 of 20 in control | engine 27 of 30 and 19 of 20, tile 28 of 30 and 15 of 20 | the same |
-| Tile sign-off | every check passes | SIGNOFF FAIL, 27 passed; only the outline goal fails (21,812 um2, limit 21,860 to 21,880) | SIGNOFF PASS, 28; release bars pass, 29 |
+| Tile sign-off | every check passes | SIGNOFF FAIL, 27 passed; only the outline goal fails (21,812 um2, limit 21,860 to 21,880), which is now a pending row | SIGNOFF PASS, 28; release bars pass, 29 |
 | Tile slack, four modes | not negative | setup +7.0 ps, hold +6.2 ps at FF | +3.0 ps, +10.4 ps |
 | Tile clocks | sign-off's clock checks | port register skew 17.5 ps, clock slew 42.0 ps at TT | 15.8 ps, 44.0 ps |
 | Tile IR drop | at most 0.4% | 0.233% functional (88.5 mW), 0.067% shift (24.9 mW) | 0.227%, 0.066% |
@@ -108,7 +108,7 @@ the hand-off views with early and late Liberty (make handoff,
 handoff-check); the chain file, scan_en settle time and shift power
 analysis; `make signoff`; release 1.0.
 
-Open, each in signoff/pending with its figure:
+Open (the first two items stand in signoff/pending with their figures):
 
 - the outline goals at both levels on engine-32 and tile-16, and the
   engine's level check behind the tile's run. The flow fixes the outline
