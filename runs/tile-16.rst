@@ -110,5 +110,10 @@ Vt stage's slew swap (commit 94338e6) on the same route. It changed the
 scan enable net's driver alone, and left 43 pins over the session's
 290 ps at SS on the flow's extraction, under the kit's 320 ps. ``signoff
 run signoff/sge_tile.toml --only electrical`` on the result then passed
-(25 of 25). The probe's other checks were not run again.
+(25 of 25), and ``--only placement,slack,goals`` passed with die area
+21,870 um2, setup +13.3 ps at SS and hold +3.4 ps at FF. The probe's other
+checks were not run again. Its hold is under the 5 ps that the flow aims
+to keep, and once a build meets the outline the pending rows of the two
+outline goals and of the engine's level check must go, since sign-off
+fails a row that nothing fails under.
 

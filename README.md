@@ -119,8 +119,8 @@ Open (the first two items stand in signoff/pending with their figures):
 - the tile on the frozen outline: a probe build of it passed slack and
   failed the slew limit at 11 of the walker's scan enable pins (0.328 ns at
   SS against 0.32 ns). With the Vt stage's slew swap on the same route its
-  electrical check passed; its whole sign-off has not run
-  (runs/tile-16.rst);
+  electrical, slack and outline checks passed (setup +13.3 ps, hold
+  +3.4 ps); its whole sign-off has not run (runs/tile-16.rst);
 - the cell count, about 1.9 times the plan's 120,000 (runs/lanes.rst).
 
 ## Known weaknesses
