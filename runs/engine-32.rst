@@ -22,8 +22,11 @@ stamps are content digests):
   on a router violation. The route's digest was renewed first and the
   reroute session run by hand, so that make found the stage current.
 
-A second ``make signoff SIGNOFF_FLAGS=--record`` at f7b4414 found every
-build stage current but the engine's finish, and ran every sign-off step.
+A second ``make signoff SIGNOFF_FLAGS=--record`` at f7b4414 (11:49 to
+13:04 UTC) found every build stage current but the engine's finish, and
+ran every sign-off step: 8 steps passed and 4 failed (signoff-tile on the
+outline goal, signoff-engine, signoff-engine-shift on its two pending rows
+alone, and checks-final).
 
 Flow
 ====
@@ -150,6 +153,13 @@ Check                          Result   Figures
 =============================  =======  ==================================================
 Clock report                   fail     insertion 616.7 ps, skew 114.2 ps (502.5 to 616.7 ps)
 Stagger spacing at FF          fail     232.2 ps (0-1), 291.2, 292.4 and 300.5 ps
+Stagger spacing at SS          pass     494.3 ps at the least (0-1)
+Flat timing                    fail     setup -4.7 ps at SS in func and mbist (2 ends,
+                                        m_axis_tready into the stream output's
+                                        remaining count and done); hold pass
+check-vt                       pass     tile 4.85%, top 6.22% SLVT
+Floorplan, scan report, scan   pass     16 chains of 1,880 or 1,881 flops
+false paths
 Chain shift, reset run         pass     at FF and SS, 16 chains (make netsim)
 Chain file compare             pass     30,152 elements agree
 scan_en settle                 --       924.1 ps at SS, 624.2 ps at FF
