@@ -158,8 +158,9 @@ Flat timing                    fail     setup -4.7 ps at SS in func and mbist (2
                                         m_axis_tready into the stream output's
                                         remaining count and done); hold pass
 check-vt                       pass     tile 4.85%, top 6.22% SLVT
-Floorplan, scan report, scan   pass     16 chains of 1,880 or 1,881 flops
-false paths
+Floorplan, scan report, scan   pass     16 chains of 1,880 or 1,881 flops; the
+false paths                             floorplan check at f7b4414 had no outline
+                                        check yet, and 3a8766f's fails these layouts
 Chain shift, reset run         pass     at FF and SS, 16 chains (make netsim)
 Chain file compare             pass     30,152 elements agree
 scan_en settle                 --       924.1 ps at SS, 624.2 ps at FF
