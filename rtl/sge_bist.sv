@@ -8,6 +8,7 @@ module sge_bist
 (
   input  logic            clk,
   input  logic            rst,
+  input  logic            run_rst,
   input  logic            mbist_mode,
   input  logic            mbist_start,
 
@@ -36,6 +37,10 @@ module sge_bist
 );
 
   localparam int GUARD_CYCLES = 8;
+
+  // rst is the core reset alone and clears the record. run_rst is raised by
+  // either reset, as are the tiles' controllers, so a register reset ends a
+  // run on both sides of the start and done handshake and keeps the record.
 
   logic            start_sync;
   logic            start_seen;
@@ -77,7 +82,7 @@ module sge_bist
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (run_rst) begin
       start_seen  <= 1'b1;
       start       <= 1'b0;
       start_delay <= '0;
@@ -95,7 +100,7 @@ module sge_bist
   // ---------------------------------------------------------------------------
   sge_march u_march (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (run_rst),
     .start        (start_delay[1]),
     .busy         (march_busy),
     .done         (march_done),
@@ -114,7 +119,7 @@ module sge_bist
   // Tile result registers
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (run_rst) begin
       result_done <= '0;
       result_fail <= '0;
     end else begin
@@ -143,7 +148,7 @@ module sge_bist
                         || (result_element[fold_tile] == record_element && fold_macro < record_macro));
 
   always_ff @(posedge clk) begin
-    if (rst || start) begin
+    if (rst || (start && !run_rst)) begin
       running        <= !rst;
       done           <= 1'b0;
       fail           <= 1'b0;
@@ -154,6 +159,11 @@ module sge_bist
       record_macro   <= '0;
       record_element <= '0;
       record_address <= '0;
+    end else if (run_rst) begin
+      running        <= 1'b0;
+      folding        <= 1'b0;
+      fold_tile      <= '0;
+      guard          <= 4'(GUARD_CYCLES);
     end else if (running) begin
       if (guard != 4'd0) begin
         guard <= guard - 4'd1;

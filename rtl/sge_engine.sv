@@ -544,6 +544,7 @@ module sge_engine
   sge_bist u_bist (
     .clk            (clk_top),
     .rst            (core_only_rst),
+    .run_rst        (core_rst),
     .mbist_mode     (mbist_mode),
     .mbist_start    (mbist_start),
     .tile_start     (tile_mbist_start),
