@@ -490,16 +490,20 @@ Synchronizers and static pins
 
 The reset and mode pins are listed below with what they meet inside the
 engine and how the constraints treat them. The asynchronous inputs are bounded
-to one period of their own clock, and to one shift period in shift mode, with
-clock latency ignored and no hold check.
+to one core_clk period, and to one shift period in shift mode, with clock
+latency ignored and no hold check.
 
 ===========  ================================================  =================================
 Port         Inside the engine                                 Constraint
 ===========  ================================================  =================================
 core_rst_n   Two-flop synchronizer on the group 0 core_clk     Maximum delay 1,111 ps
-             root, then combined with cfg_rst_n
-cfg_rst_n    Two-flop synchronizer on the cfg_clk root, then   Maximum delay 2,222 ps
-             combined with core_rst_n
+             root, then combined with cfg_rst_n. A second
+             two-flop synchronizer on the same root closes
+             the register port.
+cfg_rst_n    Two-flop synchronizer on the cfg_clk root, then   Maximum delay 1,111 ps
+             combined with core_rst_n. A second two-flop
+             synchronizer on the group 0 core_clk root
+             closes the register port.
 mbist_start  Two-flop synchronizer on core_clk in u_bist,      Maximum delay 1,111 ps
              then a rising-edge detector
 scan_mode    Static. With scan_en it selects the shift taps,   Case analysis in each mode
@@ -517,7 +521,7 @@ functional clocks running and for at least their minimum lengths (the
 interface document, section "Resets"). Either synchronized reset clears both
 sides of every crossing, and each tile receives its reset from the top as the
 registered, active-high synchronous input rst. The first stage of each of the
-three synchronizers is a plain flop that the scan swap keeps out of the chains.
+five synchronizers is a plain flop that the scan swap keeps out of the chains.
 
 Power-up and function
 ---------------------
@@ -904,10 +908,12 @@ Offset   Register     Access  Fields used in BIST
 =======  ===========  ======  ====================================================================
 
 The register port stays open through a run, so STATUS can be polled while
-it runs. BIST_RECORD reads 0x0000_0000 after a core reset and from the start
-of a run until its end. A run without a failure ends with 0x4000_0000. A
-failure of macro 25 in element 1 at address 200 reads 0xC019_01C8. A reset
-of cfg_rst_n alone keeps the record.
+it runs. BIST_RECORD reads 0x0000_0000 after a core reset. From the start of
+a run until its end DONE and FAIL read 0, while the other fields may already
+hold a failure of the top's own macros. A run without a failure ends with
+0x4000_0000. A failure of macro 25 in element 1 at address 200 reads
+0xC019_01C8. A reset of cfg_rst_n alone keeps the record, and during a run
+it ends the run with DONE low (the interface document, section "Resets").
 
 March elements
 --------------
@@ -1024,10 +1030,11 @@ earlier, and only one failure is reported for each run.
 Run time
 --------
 
-A run takes 3,600 core_clk cycles from the first core_clk edge at which
-mbist_start is high to the edge that raises mbist_done, 4.0 us at 900 MHz.
-Because mbist_start is asynchronous, the synchronizer can miss that first
-edge and add one cycle. The cycles are made up as listed below.
+mbist_done is raised by the 3,599th core_clk edge after the first edge at
+which mbist_start is high, or one edge later when the synchronizer misses
+that edge, since mbist_start is asynchronous. A run thus takes 4.0 us at
+900 MHz. The table below counts the 3,600 registers that a run passes, the
+first of them clocked at that first edge.
 
 =======================================  ======
 Step                                     Cycles

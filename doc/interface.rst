@@ -193,7 +193,8 @@ The input stream accepts beats only while a load job is running and the
 engine is ready; otherwise s_axis_tready is low and a waiting beat stays on the
 port. Each load job takes exactly its number of beats. s_axis_tlast must be
 high on the last beat of the job and low on the others. A beat whose tlast
-differs sets IRQ_STATUS.STREAM_ERROR, and the job still takes its full count.
+differs sets IRQ_STATUS.STREAM_ERROR, and the job still takes its full count
+and loads every beat as usual.
 
 Output stream layout
 --------------------
@@ -228,6 +229,13 @@ Offset   Name            Access  Fields
                                  bit 30 DONE, bit 31 FAIL
 =======  ==============  ======  ==============================================================
 
+Bits outside the listed fields, and the half bit of a job without a half,
+are ignored on write and read as zero. SCATTER_CYCLES is written when the
+tiles report the scatter pass done and JOB_CYCLES at the job's end, so a
+FORWARD dropped by a reset in its drain has already written SCATTER_CYCLES.
+A FORWARD with no nonzeros counts to the end of the walker's pass over the
+256 columns (283 cycles).
+
 A JOB write with an unused code (0 or 7), with the queue full, in mbist_mode
 or while READY is low is dropped and answered SLVERR. READY is high when both
 domains are out of reset, the clear of the partial sums that follows a reset
@@ -239,9 +247,10 @@ A bit of IRQ_STATUS is set by its event and cleared by a write of one. When
 an event and a clearing write meet in one cfg_clk cycle, the bit stays set.
 irq is high while IRQ_ENABLE is set and any bit of IRQ_STATUS is set.
 
-Register writes take effect in the cfg_clk cycle after the write's response
-is sent. A CONTROL write during a job changes only the interrupt. A JOB write
-during a job queues behind it.
+A write takes effect at the cfg_clk edge that raises s_axil_bvalid, or
+before the reset when its response is held across a core reset. A CONTROL
+write during a job changes only the interrupt. A JOB write during a job
+queues behind it.
 
 Resets
 ======
@@ -256,12 +265,19 @@ core_rst_n    16 core_clk        All core_clk logic resets. The running job and 
                                  are dropped. JOBS_DONE, SCATTER_CYCLES, JOB_CYCLES, IRQ_STATUS
                                  and the BIST record clear, and CONTROL is kept. The cfg side of
                                  every crossing resets too, so no job is replayed. A write or read
-                                 accepted on s_axil before the reset is still answered. Weights, vectors and results in the SRAMs are kept,
-                                 and the partial sums are cleared after release.
+                                 accepted on s_axil before the reset is still answered after READY,
+                                 a read with the value from the cycle in which it was taken. A JOB
+                                 write accepted before the reset is answered OKAY after READY, and
+                                 its job is dropped with the queue. Weights, vectors and results in
+                                 the SRAMs are kept, and the partial sums are cleared after release.
 cfg_rst_n     8 cfg_clk          CONTROL and IRQ_STATUS reset, irq falls, JOBS_DONE clears. The
                                  core side of every crossing resets, so the running job and every
                                  queued job are dropped as for core_rst_n. SCATTER_CYCLES,
-                                 JOB_CYCLES, the BIST record and the SRAM contents are kept.
+                                 JOB_CYCLES, the BIST record and the SRAM contents are kept. A
+                                 BIST run in progress ends without a result: mbist_done and
+                                 BIST_RECORD's DONE stay low until a run started by a later rising
+                                 edge of mbist_start ends, and READY rises as after any reset. cfg_rst_n is the register port's ARESETn, so requests
+                                 outstanding at the reset are not answered.
 ============  =================  ===================================================================
 
 While either reset is asserted, and until READY rises after it, no port
@@ -271,7 +287,8 @@ low. The stream ports close as the reset pin falls. The register port closes
 at the second core_clk rising edge after either pin falls, inside the first
 cfg_clk cycle of the reset, since its channels keep their state across a core
 reset and must not see an unsynchronized pin. A register transfer completed
-before then counts as accepted before the reset. A transfer that was offered
+before then counts as accepted before the reset, and so does a transfer at
+that edge. A transfer that was offered
 is taken once the engine is ready again.
 READY rises at most 300 core_clk cycles after the later of the two releases.
 Both resets must be applied at power-up with both functional clocks running.
