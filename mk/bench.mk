@@ -49,7 +49,10 @@ bench_args_reset_both := +test=reset_both +seed=13
 bench_args_shift      := +test=shift +seed=3
 bench_args_shift_state := +test=shift_state +seed=14
 
-.PHONY: cases bench bench-build bench-shift-state model-test
+# Runs outside the design's list
+bench_args_bist_cfg_reset := +test=bist_cfg_reset +seed=15
+
+.PHONY: cases bench bench-build bench-shift-state bench-bist-cfg-reset model-test
 
 # -----------------------------------------------------------------------------
 # Cases and model
@@ -74,13 +77,25 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TOP)
 
 bench-build: $(BENCH_BINARY)
 
+# -----------------------------------------------------------------------------
+# Runs outside the design's list
+# -----------------------------------------------------------------------------
+# One run, judged as in bench. Arguments: binary, log, plusargs.
+define bench_side_run
+	@$(1) $(3) +period_ns=$(BENCH_PERIOD) > $(2) 2>&1; \
+	 grep -v '^- ' $(2) | grep -v '^FIGURE' | tail -n 4; \
+	 test "$$(grep -v '^- ' $(2) | tail -n 1)" = "BENCH PASS" \
+	   && ! grep -q "BENCH FAIL" $(2)
+endef
+
 # shift_state reaches into the RTL hierarchy, which sign-off's bench runs may
 # not, so it stays out of the design's run list and CI runs it here
 bench-shift-state: $(BENCH_BINARY)
-	@$(BENCH_BINARY) $(bench_args_shift_state) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/shift_state.log 2>&1; \
-	 grep -v '^- ' $(BENCH_DIR)/shift_state.log | grep -v '^FIGURE' | tail -n 4; \
-	 test "$$(grep -v '^- ' $(BENCH_DIR)/shift_state.log | tail -n 1)" = "BENCH PASS" \
-	   && ! grep -q "BENCH FAIL" $(BENCH_DIR)/shift_state.log
+	$(call bench_side_run,$(BENCH_BINARY),$(BENCH_DIR)/shift_state.log,$(bench_args_shift_state))
+
+# The design's run list is full, so this one runs here as well
+bench-bist-cfg-reset: $(BENCH_BINARY)
+	$(call bench_side_run,$(BENCH_BINARY),$(BENCH_DIR)/bist_cfg_reset.log,$(bench_args_bist_cfg_reset))
 
 # A run passes when its last line, after the simulator's own report lines
 # (starting with "- "), is BENCH PASS.

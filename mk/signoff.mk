@@ -87,7 +87,8 @@ check-floorplan: $(TILE_PLACED)
 # whose engine synthesis reads the placed tile; their output follows. At
 # a9f5453, one after the other but for bench-engine, the flow steps took
 # 1,330 s and the others 891 s.
-CI_STEPS_SIDE := bench-engine bench-tile bench-shift-state coverage-tile coverage-engine
+CI_STEPS_SIDE := bench-engine bench-tile bench-shift-state bench-bist-cfg-reset coverage-tile \
+                 coverage-engine
 CI_STEPS_MAIN := place-tile check-placed early-tile early-engine check-floorplan
 CI_STEPS      := $(CI_STEPS_MAIN) $(CI_STEPS_SIDE)
 CI_WORK       := $(SIGNOFF_OUT)/ci

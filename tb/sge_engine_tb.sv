@@ -2069,6 +2069,144 @@ module sge_engine_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Register reset during a BIST run
+  // ---------------------------------------------------------------------------
+  bit bist_low_watch;
+
+  always @(core_sample) begin : bist_low_check
+    if (bist_low_watch && mbist_done !== 1'b0) begin
+      fail("mbist_done high after a cfg_rst_n during a run");
+      bist_low_watch = 1'b0;
+    end
+  end
+
+  // Reads that may never be answered, since the register port stays closed
+  // until READY rises. The wait is bounded, and a read left open is finished
+  // later with finish_read.
+  task automatic start_read(input logic [11:0] address, output int id);
+    id = reads_issued;
+    reads_issued++;
+    read_request.push_back(address);
+  endtask
+
+  task automatic finish_read(input int id, input int limit, output bit answered,
+                             output logic [31:0] data, output logic [1:0] resp);
+    int waited;
+    waited = 0;
+    while (reads_done <= id && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    answered = (reads_done > id);
+    data     = 'x;
+    resp     = 'x;
+    if (answered) begin
+      data = read_data_of[id];
+      resp = read_resp_of[id];
+      read_data_of.delete(id);
+      read_resp_of.delete(id);
+    end
+  endtask
+
+  // cfg_rst_n alone at its minimum length, with a STATUS read offered from
+  // the release on. An engine that never answers is brought back with both
+  // resets, so that the later points still run, and recovered is set.
+  task automatic cfg_reset_with_read(input string label, input logic [31:0] status_want,
+                                     output bit recovered);
+    logic [31:0] status;
+    logic [1:0]  resp;
+    longint      released;
+    bit          answered;
+    int          id;
+
+    recovered = 1'b0;
+    apply_reset(1'b0, 1'b1, 0, CFG_RESET_MIN);
+    released = core_cycle;
+    start_read(A_STATUS, id);
+    finish_read(id, READY_LIMIT + 24, answered, status, resp);
+
+    if (!answered) begin
+      fail($sformatf("%s: STATUS read offered at the release of cfg_rst_n not answered within %0d core cycles (READY never rose)",
+                     label, READY_LIMIT + 24));
+      bist_watch = 1'b0;
+      apply_reset(1'b1, 1'b1, CORE_RESET_MIN, CFG_RESET_MIN);
+      finish_read(id, READY_LIMIT + 200, answered, status, resp);
+      if (!answered)
+        fail($sformatf("%s: STATUS read still open after both resets", label));
+      recovered = 1'b1;
+      return;
+    end
+
+    $display("%s: STATUS 0x%08h answered %0d core cycles after the release of cfg_rst_n", label,
+             status, core_cycle - released);
+    if (resp !== OKAY)
+      fail($sformatf("%s: STATUS read answered %b", label, resp));
+    check32($sformatf("%s: STATUS after cfg_rst_n", label), status, status_want);
+  endtask
+
+  localparam int CFG_RESET_POINTS = 4;
+  localparam int RUN_CYCLES_LIMIT = MARCH_STEPS + 200;
+
+  // The first point comes while mbist_done is still low from power-up. Five
+  // cycles may be too few for the start to pass the synchronizer, and a
+  // finished run's mbist_done would then rightly stay high.
+  task automatic test_bist_cfg_reset();
+    int          points [CFG_RESET_POINTS] = '{5, 30, 800, 3550};
+    longint      started;
+    bit          recovered;
+
+    mbist_mode = 1'b1;
+    power_up_reset();
+    first_access_after_reset(0, 0);
+    read_expect(A_BIST_RECORD, 0);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+      fail("mbist_done or mbist_fail high before any BIST run");
+
+    foreach (points[p]) begin
+      string label;
+      label = $sformatf("cfg_rst_n %0d cycles into the run", points[p]);
+
+      // Start, then the reset
+      @(posedge core_clk);
+      #(0.37 * period_ns);
+      mbist_start = 1'b1;
+      started     = core_cycle;
+      bist_watch  = 1'b0;
+      core_cycles(points[p]);
+      bist_low_watch = 1'b1;
+      cfg_reset_with_read(label, ST_READY, recovered);
+
+      // Nothing finishes where the run would have
+      if (!recovered) begin
+        read_expect(A_BIST_RECORD, 0);
+        read_expect(A_IRQ_STATUS, 0);
+        read_expect(A_JOBS_DONE, 0);
+        while (core_cycle < started + longint'(RUN_CYCLES_LIMIT))
+          @(posedge core_clk);
+        read_expect(A_STATUS, ST_READY);
+        read_expect(A_BIST_RECORD, 0);
+        read_expect(A_IRQ_STATUS, 0);
+      end
+
+      // A fresh run to its end
+      mbist_start <= 1'b0;
+      core_cycles(8);
+      bist_low_watch = 1'b0;
+      run_bist(1'b0, bist_mem[1], $sformatf("after %s", label), 1'b1);
+    end
+
+    // After a finished run the reset keeps the record and mbist_done
+    cfg_reset_with_read("cfg_rst_n after a finished run", ST_READY | ST_BIST_DONE, recovered);
+    read_expect(A_BIST_RECORD, bist_mem[1]);
+    read_expect(A_IRQ_STATUS, 0);
+    core_cycles(100);
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b0)
+      fail($sformatf("mbist_done %b and mbist_fail %b after cfg_rst_n alone, expected 1 and 0",
+                     mbist_done, mbist_fail));
+    read_expect(A_BIST_RECORD, bist_mem[1]);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
   initial begin : main
@@ -2101,6 +2239,7 @@ module sge_engine_tb;
     ar_count          = 0;
     r_count           = 0;
     bist_watch        = 1'b0;
+    bist_low_watch    = 1'b0;
     bist_fail_expected = 1'b0;
     write_accept_cycle = 0;
     functional_clocks = 1'b1;
@@ -2143,22 +2282,23 @@ module sge_engine_tb;
 
     $display("Running test %s with core_clk period %0.3f ns", test_name, period_ns);
     case (test_name)
-      "workload":   test_workload();
-      "transposed": test_transposed();
-      "edges":      test_edges();
-      "special":    test_special();
-      "traffic":    test_traffic();
-      "bist_a":     test_bist_a();
-      "bist_b":     test_bist_b();
-      "bist_c":     test_bist_c();
-      "reset_core": test_reset(1'b1, 1'b0);
-      "reset_cfg":  test_reset(1'b0, 1'b1);
-      "reset_both": test_reset(1'b1, 1'b1);
-      "shift":      test_shift();
+      "workload":       test_workload();
+      "transposed":     test_transposed();
+      "edges":          test_edges();
+      "special":        test_special();
+      "traffic":        test_traffic();
+      "bist_a":         test_bist_a();
+      "bist_b":         test_bist_b();
+      "bist_c":         test_bist_c();
+      "bist_cfg_reset": test_bist_cfg_reset();
+      "reset_core":     test_reset(1'b1, 1'b0);
+      "reset_cfg":      test_reset(1'b0, 1'b1);
+      "reset_both":     test_reset(1'b1, 1'b1);
+      "shift":          test_shift();
 `ifdef SGE_RTL_BENCH
-      "shift_state": test_shift_state();
+      "shift_state":    test_shift_state();
 `endif
-      default:      fail($sformatf("unknown test %s", test_name));
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
     core_cycles(20);
