@@ -51,8 +51,10 @@ bench_args_shift_state := +test=shift_state +seed=14
 
 # Runs outside the design's list
 bench_args_bist_cfg_reset := +test=bist_cfg_reset +seed=15
+bench_args_conflict_free  := +test=conflict_free +seed=16
 
-.PHONY: cases bench bench-build bench-shift-state bench-bist-cfg-reset model-test
+.PHONY: cases bench bench-build bench-shift-state bench-bist-cfg-reset bench-conflict-free \
+        model-test
 
 # -----------------------------------------------------------------------------
 # Cases and model
@@ -93,9 +95,40 @@ endef
 bench-shift-state: $(BENCH_BINARY)
 	$(call bench_side_run,$(BENCH_BINARY),$(BENCH_DIR)/shift_state.log,$(bench_args_shift_state))
 
-# The design's run list is full, so this one runs here as well
+# The design's run list is full, so these two run here as well
 bench-bist-cfg-reset: $(BENCH_BINARY)
 	$(call bench_side_run,$(BENCH_BINARY),$(BENCH_DIR)/bist_cfg_reset.log,$(bench_args_bist_cfg_reset))
+
+bench-conflict-free: $(BENCH_BINARY)
+	$(call bench_side_run,$(BENCH_BINARY),$(BENCH_DIR)/conflict_free.log,$(bench_args_conflict_free))
+
+# -----------------------------------------------------------------------------
+# Benches at other lane counts
+# -----------------------------------------------------------------------------
+# make bench-conflict-free-lanesN builds a bench at LANES = N in
+# $(BENCH_DIR)_lanesN from a copy of the package, read in place of
+# rtl/sge_pkg.sv. SGE_RTL_BENCH stays off there, since shift_state names the
+# walker's registers as they are at four lanes.
+LANES_RTL      := $(filter-out rtl/sge_pkg.sv,$(BENCH_RTL))
+
+.PRECIOUS: $(BENCH_DIR)_lanes%/sge_pkg.sv $(BENCH_DIR)_lanes%/obj/Vsge_engine_tb
+
+$(BENCH_DIR)_lanes%/sge_pkg.sv: rtl/sge_pkg.sv
+	mkdir -p $(@D)
+	sed -E 's/(localparam int LANES +=) *[0-9]+;/\1 $*;/' $< > $@
+	grep -Eq 'localparam int LANES += $*;' $@
+
+$(BENCH_DIR)_lanes%/obj/Vsge_engine_tb: $(BENCH_DIR)_lanes%/sge_pkg.sv $(LANES_RTL) $(BENCH_MODELS) $(BENCH_TOP)
+	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module sge_engine_tb -Mdir $(BENCH_DIR)_lanes$*/obj \
+	  $< $(LANES_RTL) $(BENCH_MODELS) $(BENCH_TOP) > $(BENCH_DIR)_lanes$*/build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)_lanes$*/build.log; exit 1)
+
+bench-lanes%-build: $(BENCH_DIR)_lanes%/obj/Vsge_engine_tb
+	@:
+
+bench-conflict-free-lanes%: $(BENCH_DIR)_lanes%/obj/Vsge_engine_tb
+	$(call bench_side_run,$<,$(BENCH_DIR)_lanes$*/conflict_free.log,$(bench_args_conflict_free))
 
 # A run passes when its last line, after the simulator's own report lines
 # (starting with "- "), is BENCH PASS.

@@ -352,6 +352,42 @@ def special_set(rng):
 
 
 # -----------------------------------------------------------------------------
+# Conflict-free set: each row once a tile, six neighbours on six banks
+# -----------------------------------------------------------------------------
+
+PER_COLUMN = 8
+
+
+# A column's eight rows take the eight banks in order, and the columns step
+# through the words, first the low halves and then the high ones.
+def conflict_free_row(k):
+    column, place = divmod(k, PER_COLUMN)
+    return place + 8 * (column // 128) + 16 * (column % 128)
+
+
+def conflict_free_weights(rng):
+    tiles = []
+    for _ in range(m.TILES):
+        columns = [[(bf16_normal(rng), conflict_free_row(PER_COLUMN * c + p))
+                    for p in range(PER_COLUMN)]
+                   for c in range(m.TILE_COLUMNS)]
+        tiles.append(m.TileWeights.from_columns(columns))
+    return tiles
+
+
+def check_conflict_free(tile):
+    """Rows once each, and full issue groups on distinct banks at 3 to 6 lanes."""
+    rows = [tile.nonzeros[index] & 0xFFFF for index, _ in tile.used()]
+    assert sorted(rows) == list(range(m.ROWS))
+    for first in range(len(rows) - 5):
+        assert len({row % 8 for row in rows[first:first + 6]}) == 6
+    for lanes in range(3, 7):
+        groups = m.issue_groups(tile, lanes)
+        assert all(len(group) == lanes for group in groups[:-1])
+        assert len(groups) == -(-m.TILE_NONZEROS // lanes)
+
+
+# -----------------------------------------------------------------------------
 # Running a data set through the model
 # -----------------------------------------------------------------------------
 
@@ -504,6 +540,21 @@ def special_set_cases(rng, lanes):
     return beats, out, names, None
 
 
+def conflict_free_set(rng, lanes):
+    weights = conflict_free_weights(rng)
+    for tile in weights:
+        check_conflict_free(tile)
+    vectors = [random_vector(rng) for _ in range(3)]
+    gradients = [random_gradient(rng) for _ in range(2)]
+    beats = input_beats(weights, vectors, gradients)
+    e = model_of(beats, lanes)
+    e.load_vector(0, m.vector_beats(vectors[0]))
+    e.forward(0)
+    out = e.read_results()
+    groups = [len(m.issue_groups(tile, lanes)) for tile in weights]
+    return beats, out, ['Y0  W x0 (the same at every lane count)'], groups
+
+
 # -----------------------------------------------------------------------------
 # BIST records
 # -----------------------------------------------------------------------------
@@ -571,10 +622,11 @@ def bist_expectations():
 # -----------------------------------------------------------------------------
 
 SETS = [
-    ('random',     random_set,         1001),
-    ('transposed', transposed_set,     1002),
-    ('edges',      edge_set,           1003),
-    ('special',    special_set_cases,  1004),
+    ('random',        random_set,         1001),
+    ('transposed',    transposed_set,     1002),
+    ('edges',         edge_set,           1003),
+    ('special',       special_set_cases,  1004),
+    ('conflict_free', conflict_free_set,  1005),
 ]
 
 

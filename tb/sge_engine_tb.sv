@@ -44,6 +44,7 @@ module sge_engine_tb;
   localparam int S_Y1         = 256;
   localparam int S_YG         = 512;
   localparam int S_DX0        = 768;
+  localparam int C_Y0         = 0;
 
   // ---------------------------------------------------------------------------
   // Registers and job codes
@@ -1170,6 +1171,44 @@ module sge_engine_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Forward pass with no bank conflicts
+  // ---------------------------------------------------------------------------
+  // Every row appears once a tile, and any six nonzeros in a row sit on six
+  // banks, so every group is full and no lane waits for a grant. The pass
+  // must then issue one group a cycle, 2,048 / LANES groups (rounded down)
+  // plus 48 cycles of fill and tail.
+  localparam int CONFLICT_FREE_SLACK = 48;
+
+  task automatic test_conflict_free();
+    logic [31:0] scatter;
+    logic [31:0] job_cycles;
+    int          groups;
+
+    load_set("conflict_free");
+    power_up_reset();
+    check_clear_registers();
+    load_job(J_LW, 0, IN_W0, WEIGHT_BEATS);
+    load_job(J_LV, 0, IN_V0, VECTOR_BEATS);
+    push_job(J_FW, 0);
+    read_job("Y0", C_Y0, Y_BEATS);
+    wait_idle();
+
+    read_register(A_SCATTER, scatter);
+    read_register(A_JOB_CYCLES, job_cycles);
+    groups = 2048 / LANES;
+    $display("Conflict-free FORWARD at LANES %0d: SCATTER_CYCLES %0d, limit %0d, JOB_CYCLES %0d",
+             LANES, scatter, groups + CONFLICT_FREE_SLACK, job_cycles);
+    if (scatter < 32'(groups))
+      fail($sformatf("SCATTER_CYCLES %0d below the %0d-cycle peak", scatter, groups));
+    if (scatter > 32'(groups + CONFLICT_FREE_SLACK))
+      fail($sformatf("SCATTER_CYCLES %0d above %0d: full groups did not issue one a cycle at LANES %0d",
+                     scatter, groups + CONFLICT_FREE_SLACK, LANES));
+    if (scatter + 1024 > job_cycles)
+      fail($sformatf("SCATTER_CYCLES %0d leaves under 1024 drain cycles in JOB_CYCLES %0d",
+                     scatter, job_cycles));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Traffic: backpressure, register access during jobs, ordering rules
   // ---------------------------------------------------------------------------
   localparam int TRAFFIC_JOBS = 22;
@@ -2276,7 +2315,9 @@ module sge_engine_tb;
 
     $readmemh("tests/cases/meta.hex", meta_mem);
     $readmemh("tests/cases/bist_out.hex", bist_mem);
-    if (meta_mem[0] !== 32'(LANES))
+    // Each row appears once a tile in the conflict-free set, so its results
+    // hold at every lane count and its run takes benches built at other ones.
+    if (meta_mem[0] !== 32'(LANES) && test_name != "conflict_free")
       fail($sformatf("cases were generated for LANES %0d, the package has %0d (run make cases)",
                      meta_mem[0], LANES));
 
@@ -2291,6 +2332,7 @@ module sge_engine_tb;
       "bist_b":         test_bist_b();
       "bist_c":         test_bist_c();
       "bist_cfg_reset": test_bist_cfg_reset();
+      "conflict_free":  test_conflict_free();
       "reset_core":     test_reset(1'b1, 1'b0);
       "reset_cfg":      test_reset(1'b0, 1'b1);
       "reset_both":     test_reset(1'b1, 1'b1);

@@ -121,7 +121,11 @@ Open (the first two items stand in signoff/pending with their figures):
   SS against 0.32 ns). With the Vt stage's slew swap on the same route its
   electrical, slack and outline checks passed (setup +13.3 ps, hold
   +3.4 ps); its whole sign-off has not run (runs/tile-16.rst);
-- the cell count, about 1.9 times the plan's 120,000 (runs/lanes.rst).
+- the cell count, about 1.9 times the plan's 120,000 (runs/lanes.rst);
+- the forward pass on a conflict-free layout at LANES = 5 and 6: the
+  walker issues about four nonzeros a cycle there, SCATTER_CYCLES 540
+  against limits of 457 and 389 (make bench-conflict-free-lanes6, a CI
+  step, fails until the walker is mended).
 
 ## Known weaknesses
 
@@ -171,7 +175,8 @@ Found by runs, probes or reasoning.
   into the edge of a tile's M6 obstruction needed the ECO's blocked
   reroute on engine-32.
 - No ATPG was run and fault coverage is not measured.
-- Only LANES = 4 runs in the engine bench.
+- Only LANES = 4 runs the whole engine bench. The conflict_free run alone
+  also runs at LANES = 6 in CI, on a bench built from a copy of the package.
 
 ## Documents
 
@@ -199,10 +204,13 @@ coverage is not measured.
 The test command is `make ci`: signoff's design, bench and mutant checks and
 its coverage check at both levels, the tile's flow through global placement
 with the placement checks, `signoff --early` at both levels and the floorplan
-and scan target check, and the shift_state bench run. The benches run
-beside the flow steps. At 51e70eb CI took 18 minutes beside a build and a
-trial ECO, 10 of 10 steps passed (place-tile 525 s, bench-engine 460 s,
-bench-shift-state 167 s).
+and scan target check, and the bench runs outside the design's list
+(shift_state, bist_cfg_reset, conflict_free, and conflict_free at
+LANES = 6). The benches run beside the flow steps. At 51e70eb CI took 18
+minutes beside a build and a trial ECO, 10 of 10 steps passed (place-tile
+525 s, bench-engine 460 s, bench-shift-state 167 s). The LANES = 6 bench
+adds one verilator build to the side steps (150 to 240 s at BENCH_JOBS = 2
+on this machine), and each of the newer runs takes a few seconds.
 
 `make signoff` rebuilds both levels from the committed files to GDS, the
 engine's post-route ECO and clock trim included, and then runs sign-off at
@@ -214,6 +222,8 @@ products go to build/, which may be a link to a cache folder.
 | Target | Result |
 |---|---|
 | make bench | Verilator build and the bench runs |
+| make bench-shift-state, bench-bist-cfg-reset, bench-conflict-free | Bench runs outside the design's run list, judged as make bench judges |
+| make bench-conflict-free-lanesN, bench-lanesN-build | The conflict_free run on a bench built at LANES = N in build/bench_lanesN |
 | make tile, make engine | Each level to GDS, every stage before it as needed; tile includes its post-route Vt swaps, engine the clock trim and post-route ECO (ENGINE_ECO=0 leaves them out) |
 | make abstract-tile, tile-latency | Tile LEF and Liberty, one corner a session; the tile's mean early clock arrival at SS |
 | make trunk-trial, clock-estimate, clock-picture, layout-picture | Trial trunks on the placed engine; core_clk arrivals before routing; the pictures of the clock distribution and of the routed engine |
