@@ -38,16 +38,19 @@ module sge_walker
   output logic [2:0]             bist_fail
 );
 
+  // Above four lanes the window keeps a fourth word so that two can be
+  // written in a cycle at five lanes as well, and the count queue has eight
+  // slots so that pointer reads keep up with a column ending most cycles.
   localparam int FIELDS      = 4;
   localparam int VIEW        = (LANES + 6) / 4;
-  localparam int WORDS       = VIEW + 1;
+  localparam int WORDS       = (LANES > 4) ? 4 : VIEW + 1;
   localparam int ENTRIES     = FIELDS * WORDS;
   localparam int REACH       = FIELDS * VIEW;
   localparam int CONSUME     = (LANES + 3) / 4;
   localparam int SPAN        = 4 * LANES - 1;
   localparam int DIST_BITS   = $clog2(SPAN + 1);
   localparam int X_SLOTS     = 8;
-  localparam int COUNT_SLOTS = 4;
+  localparam int COUNT_SLOTS = (LANES > 4) ? 8 : 4;
   localparam int TAG_BITS    = $clog2(X_SLOTS);
   localparam int COUNT_BITS  = $clog2(COUNT_SLOTS);
   localparam int USED_BITS   = $clog2(WORDS + 1);
@@ -298,8 +301,9 @@ module sge_walker
   // Nonzero fetch
   // ---------------------------------------------------------------------------
   // Words are read in order from the two macros in turn, and each macro's
-  // output holds its word until the word register takes it. A read is issued
-  // as soon as the output is free, so a word can be taken every cycle.
+  // output holds its word until it is taken. Up to four lanes a read is
+  // issued as soon as the output is free, so the word register can take a
+  // word every cycle. Above four lanes the pair path below takes two.
   logic [1:0] hold_valid;
   logic [1:0] word_transfer;
   logic [1:0] fetch_issue;
@@ -308,44 +312,46 @@ module sge_walker
   logic       word_take;
   logic       word_release;
 
-  assign word_take = passing && hold_valid[word_parity] && (!word_valid || word_release);
+  if (LANES <= 4) begin : g_single_fetch
+    assign word_take = passing && hold_valid[word_parity] && (!word_valid || word_release);
 
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      word_transfer[p] = word_take && (word_parity == 1'(p));
-      fetch_issue[p]   = passing && !nonzero_ce[p] && (!hold_valid[p] || word_transfer[p]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || pass_start) begin
-      hold_valid  <= 2'b00;
-      word_valid  <= 1'b0;
-      word_parity <= 1'b0;
-      fetch_addr  <= '{default: 8'd0};
-    end
-    else begin
+    always_comb begin
       for (int p = 0; p < 2; p++) begin
-        hold_valid[p] <= (nonzero_ce[p] && passing) || (hold_valid[p] && !word_transfer[p]);
-        if (fetch_issue[p])
-          fetch_addr[p] <= fetch_addr[p] + 8'd1;
+        word_transfer[p] = word_take && (word_parity == 1'(p));
+        fetch_issue[p]   = passing && !nonzero_ce[p] && (!hold_valid[p] || word_transfer[p]);
       end
-      word_valid  <= word_take || (word_valid && !word_release);
-      word_parity <= word_parity ^ word_take;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (loading) begin
-      if (pointer_second)
-        word[31:0] <= word[63:32];
-      else if (load_accept && (pointer_phase || !load_beat[0]))
-        word[63:0] <= in_data;
-      else if (load_accept)
-        word[127:64] <= in_data;
+    always_ff @(posedge clk) begin
+      if (rst || pass_start) begin
+        hold_valid  <= 2'b00;
+        word_valid  <= 1'b0;
+        word_parity <= 1'b0;
+        fetch_addr  <= '{default: 8'd0};
+      end
+      else begin
+        for (int p = 0; p < 2; p++) begin
+          hold_valid[p] <= (nonzero_ce[p] && passing) || (hold_valid[p] && !word_transfer[p]);
+          if (fetch_issue[p])
+            fetch_addr[p] <= fetch_addr[p] + 8'd1;
+        end
+        word_valid  <= word_take || (word_valid && !word_release);
+        word_parity <= word_parity ^ word_take;
+      end
     end
-    else if (word_take) begin
-      word <= nonzero_rdata[word_parity];
+
+    always_ff @(posedge clk) begin
+      if (loading) begin
+        if (pointer_second)
+          word[31:0] <= word[63:32];
+        else if (load_accept && (pointer_phase || !load_beat[0]))
+          word[63:0] <= in_data;
+        else if (load_accept)
+          word[127:64] <= in_data;
+      end
+      else if (word_take) begin
+        word <= nonzero_rdata[word_parity];
+      end
     end
   end
 
@@ -477,17 +483,19 @@ module sge_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || pass_start)
-      history_valid <= '0;
-    else if (word_release)
-      history_valid <= {history_valid[SPAN-1-FIELDS:0], {FIELDS{1'b1}}};
-  end
+  if (LANES <= 4) begin : g_single_history
+    always_ff @(posedge clk) begin
+      if (rst || pass_start)
+        history_valid <= '0;
+      else if (word_release)
+        history_valid <= {history_valid[SPAN-1-FIELDS:0], {FIELDS{1'b1}}};
+    end
 
-  always_ff @(posedge clk) begin
-    if (word_release) begin
-      for (int m = 0; m < SPAN; m++)
-        history_row[m] <= (m < FIELDS) ? word_row[FIELDS - 1 - m] : history_row[m - FIELDS];
+    always_ff @(posedge clk) begin
+      if (word_release) begin
+        for (int m = 0; m < SPAN; m++)
+          history_row[m] <= (m < FIELDS) ? word_row[FIELDS - 1 - m] : history_row[m - FIELDS];
+      end
     end
   end
 
@@ -542,105 +550,111 @@ module sge_walker
   assign next_count    = column_count[column_head[COUNT_BITS-1:0] + COUNT_BITS'(1)];
   assign head_left     = started ? remaining : head_count;
   assign room          = 3'd4 - {1'b0, tag_field};
-  assign head_ends     = (head_left[11:3] == 9'd0) && (head_left[2:0] <= room);
-  assign rest          = room - head_left[2:0];
+
+  if (LANES <= 4) begin : g_single_room
+    assign head_ends = (head_left[11:3] == 9'd0) && (head_left[2:0] <= room);
+    assign rest      = room - head_left[2:0];
+  end
+
   assign end_field     = tag_field + head_left[1:0] - 2'd1;
   assign window_space  = tail_open || (words_used != USED_BITS'(WORDS));
   assign tagger_active = passing && !tagger_done && (!blank_pending || blank_served);
   assign continue_next = (rest != 3'd0) && ((next_count[11:3] != 9'd0) || (next_count[2:0] > rest));
 
-  always_comb begin
-    write_mask         = '0;
-    write_end          = '0;
-    write_last         = '0;
-    write_next         = '0;
-    word_release       = 1'b0;
-    blank_request      = 1'b0;
-    blank_request_last = 1'b0;
-    tagger_finish      = 1'b0;
-    column_pop         = 1'b0;
-    continue_taken     = 1'b0;
-    tag_field_next     = tag_field;
+  if (LANES <= 4) begin : g_single_tagger
+    always_comb begin
+      write_mask         = '0;
+      write_end          = '0;
+      write_last         = '0;
+      write_next         = '0;
+      word_release       = 1'b0;
+      blank_request      = 1'b0;
+      blank_request_last = 1'b0;
+      tagger_finish      = 1'b0;
+      column_pop         = 1'b0;
+      continue_taken     = 1'b0;
+      tag_field_next     = tag_field;
 
-    if (tagger_active) begin
-      if (!has_head) begin
-        if (columns_done) begin
-          tagger_finish      = 1'b1;
-          blank_request      = !transposed && !emitted_any;
-          blank_request_last = 1'b1;
-        end
-      end
-      else if (head_left == 12'd0) begin
-        if (after_known) begin
-          blank_request      = 1'b1;
-          blank_request_last = !has_next;
-          tagger_finish      = !has_next;
-          column_pop         = 1'b1;
-        end
-      end
-      else if (word_valid && window_space) begin
-        if (!head_ends) begin
-          for (int f = 0; f < FIELDS; f++)
-            write_mask[f] = 2'(f) >= tag_field;
-          word_release   = 1'b1;
-          tag_field_next = 2'd0;
-        end
-        else if (after_known) begin
-          for (int f = 0; f < FIELDS; f++) begin
-            write_mask[f] = (2'(f) >= tag_field) && (2'(f) <= end_field);
-            write_end[f]  = 2'(f) == end_field;
-            write_last[f] = (2'(f) == end_field) && !has_next;
+      if (tagger_active) begin
+        if (!has_head) begin
+          if (columns_done) begin
+            tagger_finish      = 1'b1;
+            blank_request      = !transposed && !emitted_any;
+            blank_request_last = 1'b1;
           end
-          if (!has_next) begin
-            tagger_finish = 1'b1;
+        end
+        else if (head_left == 12'd0) begin
+          if (after_known) begin
+            blank_request      = 1'b1;
+            blank_request_last = !has_next;
+            tagger_finish      = !has_next;
+            column_pop         = 1'b1;
           end
-          else begin
-            column_pop = 1'b1;
-            if (rest == 3'd0 || continue_next) begin
-              word_release   = 1'b1;
-              tag_field_next = 2'd0;
+        end
+        else if (word_valid && window_space) begin
+          if (!head_ends) begin
+            for (int f = 0; f < FIELDS; f++)
+              write_mask[f] = 2'(f) >= tag_field;
+            word_release   = 1'b1;
+            tag_field_next = 2'd0;
+          end
+          else if (after_known) begin
+            for (int f = 0; f < FIELDS; f++) begin
+              write_mask[f] = (2'(f) >= tag_field) && (2'(f) <= end_field);
+              write_end[f]  = 2'(f) == end_field;
+              write_last[f] = (2'(f) == end_field) && !has_next;
+            end
+            if (!has_next) begin
+              tagger_finish = 1'b1;
             end
             else begin
-              tag_field_next = end_field + 2'd1;
-            end
-            if (continue_next) begin
-              continue_taken = 1'b1;
-              for (int f = 0; f < FIELDS; f++) begin
-                write_next[f] = 2'(f) > end_field;
-                write_mask[f] = write_mask[f] || (2'(f) > end_field);
+              column_pop = 1'b1;
+              if (rest == 3'd0 || continue_next) begin
+                word_release   = 1'b1;
+                tag_field_next = 2'd0;
+              end
+              else begin
+                tag_field_next = end_field + 2'd1;
+              end
+              if (continue_next) begin
+                continue_taken = 1'b1;
+                for (int f = 0; f < FIELDS; f++) begin
+                  write_next[f] = 2'(f) > end_field;
+                  write_mask[f] = write_mask[f] || (2'(f) > end_field);
+                end
               end
             end
           end
         end
       end
+
+      write_any = |write_mask;
     end
 
-    write_any = |write_mask;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || pass_start) begin
-      tag_field   <= 2'd0;
-      started     <= 1'b0;
-      tagger_done <= 1'b0;
-      emitted_any <= 1'b0;
-    end
-    else begin
-      tag_field <= tag_field_next;
-      if (tagger_finish)
-        tagger_done <= 1'b1;
-      if (write_any)
-        emitted_any <= 1'b1;
-      if (write_any && !head_ends) begin
-        started   <= 1'b1;
-        remaining <= head_left - 12'(room);
+    always_ff @(posedge clk) begin
+      if (rst || pass_start) begin
+        tag_field   <= 2'd0;
+        started     <= 1'b0;
+        tagger_done <= 1'b0;
+        emitted_any <= 1'b0;
       end
-      else if (continue_taken) begin
-        started   <= 1'b1;
-        remaining <= next_count - 12'(rest);
-      end
-      else if (column_pop) begin
-        started <= 1'b0;
+      else begin
+        tag_field <= tag_field_next;
+        if (tagger_finish)
+          tagger_done <= 1'b1;
+        if (write_any)
+          emitted_any <= 1'b1;
+        if (write_any && !head_ends) begin
+          started   <= 1'b1;
+          remaining <= head_left - 12'(room);
+        end
+        else if (continue_taken) begin
+          started   <= 1'b1;
+          remaining <= next_count - 12'(rest);
+        end
+        else if (column_pop) begin
+          started <= 1'b0;
+        end
       end
     end
   end
@@ -811,29 +825,386 @@ module sge_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    entry <= entry_next;
+  if (LANES <= 4) begin : g_single_entry
+    always_ff @(posedge clk) begin
+      entry <= entry_next;
+    end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || pass_start) begin
-      present       <= '0;
-      words_used    <= '0;
-      tail_open     <= 1'b0;
-      blank_pending <= 1'b0;
-      blank_last    <= 1'b0;
-    end
-    else begin
-      present    <= present_next;
-      words_used <= words_used - USED_BITS'(consume) + USED_BITS'(write_any && !tail_open);
-      if (write_any)
-        tail_open <= !word_release;
-      if (blank_request) begin
-        blank_pending <= 1'b1;
-        blank_last    <= blank_request_last;
-      end
-      else if (blank_served) begin
+  if (LANES <= 4) begin : g_single_window
+    always_ff @(posedge clk) begin
+      if (rst || pass_start) begin
+        present       <= '0;
+        words_used    <= '0;
+        tail_open     <= 1'b0;
         blank_pending <= 1'b0;
+        blank_last    <= 1'b0;
+      end
+      else begin
+        present    <= present_next;
+        words_used <= words_used - USED_BITS'(consume) + USED_BITS'(write_any && !tail_open);
+        if (write_any)
+          tail_open <= !word_release;
+        if (blank_request) begin
+          blank_pending <= 1'b1;
+          blank_last    <= blank_request_last;
+        end
+        else if (blank_served) begin
+          blank_pending <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Pair path (LANES > 4)
+  // ===========================================================================
+  // Above four lanes the walker moves two words a cycle: the fetch keeps a
+  // second word register, the tagger writes from both, and the window merges
+  // both writes. The sections above marked g_single are replaced here.
+  if (LANES > 4) begin : g_pair
+    logic [127:0]         spare_word     [2];
+    logic [1:0]           spare_valid;
+    logic [127:0]         front_word     [2];
+    logic [1:0]           front_valid;
+    logic [127:0]         second_word;
+    logic                 second_valid;
+    logic                 second_release;
+    logic                 keep_first;
+    logic                 keep_second;
+    logic                 take_first;
+    logic                 take_second;
+    logic                 second_load;
+
+    logic [10:0]          second_row     [FIELDS];
+    logic [DIST_BITS-1:0] second_dist    [FIELDS];
+
+    logic                 second_space;
+    logic                 pair_open;
+    logic [3:0]           view_room;
+    logic [2:0]           view_end;
+    logic [FIELDS-1:0]    second_mask;
+    logic [FIELDS-1:0]    second_end;
+    logic [FIELDS-1:0]    second_last;
+    logic [FIELDS-1:0]    second_next;
+    logic                 second_any;
+
+    entry_t               second_written [FIELDS];
+    entry_t               pair_next      [ENTRIES];
+    logic [ENTRIES-1:0]   pair_present;
+
+    // -------------------------------------------------------------------------
+    // Pair fetch
+    // -------------------------------------------------------------------------
+    // A macro reads again whenever at most one of its words is held or in
+    // flight after this cycle's take, so each macro can deliver a word every
+    // cycle. A word that arrives while the one before it is still held moves
+    // that one into the macro's spare register, which is therefore only ever
+    // full while the macro output is.
+    always_comb begin
+      for (int p = 0; p < 2; p++) begin
+        front_valid[p] = spare_valid[p] || hold_valid[p];
+        front_word[p]  = spare_valid[p] ? spare_word[p] : nonzero_rdata[p];
+      end
+
+      keep_first  = word_valid && !word_release;
+      keep_second = second_valid && !second_release;
+      take_first  = passing && front_valid[word_parity] && !(keep_first && keep_second);
+      take_second = take_first && front_valid[!word_parity] && !keep_first && !keep_second;
+
+      word_take   = passing && !keep_first && (keep_second || front_valid[word_parity]);
+      second_load = (keep_first || keep_second) ? take_first : take_second;
+
+      // Assign each bit whole. A write through a variable index leaves
+      // synthesis a loop through the other bit's old value.
+      for (int p = 0; p < 2; p++) begin
+        word_transfer[p] = (word_parity == 1'(p)) ? take_first : take_second;
+        fetch_issue[p]   = passing && (word_transfer[p]
+                                       || (!spare_valid[p] && !(hold_valid[p] && nonzero_ce[p])));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || pass_start) begin
+        hold_valid   <= 2'b00;
+        spare_valid  <= 2'b00;
+        word_valid   <= 1'b0;
+        second_valid <= 1'b0;
+        word_parity  <= 1'b0;
+        fetch_addr   <= '{default: 8'd0};
+      end
+      else begin
+        for (int p = 0; p < 2; p++) begin
+          hold_valid[p]  <= (nonzero_ce[p] && passing)
+                            || (hold_valid[p] && !(word_transfer[p] && !spare_valid[p]));
+          spare_valid[p] <= (nonzero_ce[p] && passing && hold_valid[p] && !word_transfer[p])
+                            || (spare_valid[p] && !word_transfer[p]);
+          if (fetch_issue[p])
+            fetch_addr[p] <= fetch_addr[p] + 8'd1;
+        end
+        word_valid   <= word_take || keep_first;
+        second_valid <= second_load || (keep_first && keep_second);
+        word_parity  <= word_parity ^ (take_first && !take_second);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int p = 0; p < 2; p++)
+        if (nonzero_ce[p] && passing && hold_valid[p] && !word_transfer[p])
+          spare_word[p] <= nonzero_rdata[p];
+    end
+
+    always_ff @(posedge clk) begin
+      if (loading) begin
+        if (pointer_second)
+          word[31:0] <= word[63:32];
+        else if (load_accept && (pointer_phase || !load_beat[0]))
+          word[63:0] <= in_data;
+        else if (load_accept)
+          word[127:64] <= in_data;
+      end
+      else if (word_take) begin
+        word <= keep_second ? second_word : front_word[word_parity];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (second_load)
+        second_word <= (keep_first || keep_second) ? front_word[word_parity] : front_word[!word_parity];
+    end
+
+    // -------------------------------------------------------------------------
+    // Second word row distance
+    // -------------------------------------------------------------------------
+    always_comb begin
+      for (int f = 0; f < FIELDS; f++)
+        second_row[f] = second_word[32 * f +: 11];
+
+      for (int f = 0; f < FIELDS; f++) begin
+        second_dist[f] = '0;
+        for (int m = SPAN; m >= 1; m--) begin
+          if (m <= f) begin
+            if (second_row[f - m] == second_row[f])
+              second_dist[f] = DIST_BITS'(m);
+          end
+          else if (m <= f + FIELDS) begin
+            if (word_row[f + FIELDS - m] == second_row[f])
+              second_dist[f] = DIST_BITS'(m);
+          end
+          else begin
+            if (history_valid[m - f - FIELDS - 1] && history_row[m - f - FIELDS - 1] == second_row[f])
+              second_dist[f] = DIST_BITS'(m);
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || pass_start)
+        history_valid <= '0;
+      else if (second_release)
+        history_valid <= {history_valid[SPAN-1-2*FIELDS:0], {2*FIELDS{1'b1}}};
+      else if (word_release)
+        history_valid <= {history_valid[SPAN-1-FIELDS:0], {FIELDS{1'b1}}};
+    end
+
+    always_ff @(posedge clk) begin
+      if (second_release) begin
+        for (int m = 0; m < SPAN; m++)
+          history_row[m] <= (m < FIELDS)     ? second_row[FIELDS - 1 - m]
+                          : (m < 2 * FIELDS) ? word_row[2 * FIELDS - 1 - m]
+                          :                    history_row[m - 2 * FIELDS];
+      end
+      else if (word_release) begin
+        for (int m = 0; m < SPAN; m++)
+          history_row[m] <= (m < FIELDS) ? word_row[FIELDS - 1 - m] : history_row[m - FIELDS];
+      end
+    end
+
+    // -------------------------------------------------------------------------
+    // Pair tagger
+    // -------------------------------------------------------------------------
+    // The view is the rest of the word register, followed by the second word
+    // when the window has room for both. Fields 4 to 7 of the view are the
+    // second word. The rules are those of the single tagger over up to eight
+    // fields: one column end a cycle, and the word register is released once
+    // the view has passed its last field.
+    assign second_space = target_word < USED_BITS'(WORDS - 1);
+    assign pair_open    = word_valid && second_valid && second_space;
+    assign view_room    = {1'b0, room} + (pair_open ? 4'd4 : 4'd0);
+    assign head_ends    = (head_left[11:4] == 8'd0) && (head_left[3:0] <= view_room);
+    assign rest         = 3'(view_room - head_left[3:0]);
+
+    // A head_left of 8 is 0 in three bits and still gives field 7
+    assign view_end     = {1'b0, tag_field} + head_left[2:0] - 3'd1;
+
+    always_comb begin
+      write_mask         = '0;
+      write_end          = '0;
+      write_last         = '0;
+      write_next         = '0;
+      second_mask        = '0;
+      second_end         = '0;
+      second_last        = '0;
+      second_next        = '0;
+      word_release       = 1'b0;
+      second_release     = 1'b0;
+      blank_request      = 1'b0;
+      blank_request_last = 1'b0;
+      tagger_finish      = 1'b0;
+      column_pop         = 1'b0;
+      continue_taken     = 1'b0;
+      tag_field_next     = tag_field;
+
+      if (tagger_active) begin
+        if (!has_head) begin
+          if (columns_done) begin
+            tagger_finish      = 1'b1;
+            blank_request      = !transposed && !emitted_any;
+            blank_request_last = 1'b1;
+          end
+        end
+        else if (head_left == 12'd0) begin
+          if (after_known) begin
+            blank_request      = 1'b1;
+            blank_request_last = !has_next;
+            tagger_finish      = !has_next;
+            column_pop         = 1'b1;
+          end
+        end
+        else if (word_valid && window_space) begin
+          if (!head_ends) begin
+            for (int f = 0; f < FIELDS; f++)
+              write_mask[f] = 2'(f) >= tag_field;
+            second_mask    = {FIELDS{pair_open}};
+            word_release   = 1'b1;
+            second_release = pair_open;
+            tag_field_next = 2'd0;
+          end
+          else if (after_known) begin
+            for (int f = 0; f < FIELDS; f++) begin
+              write_mask[f]  = (2'(f) >= tag_field) && (3'(f) <= view_end);
+              write_end[f]   = 3'(f) == view_end;
+              write_last[f]  = (3'(f) == view_end) && !has_next;
+              second_mask[f] = 3'(f + FIELDS) <= view_end;
+              second_end[f]  = 3'(f + FIELDS) == view_end;
+              second_last[f] = (3'(f + FIELDS) == view_end) && !has_next;
+            end
+            if (!has_next) begin
+              tagger_finish = 1'b1;
+            end
+            else begin
+              column_pop = 1'b1;
+              if (rest == 3'd0 || continue_next) begin
+                word_release   = 1'b1;
+                second_release = pair_open;
+                tag_field_next = 2'd0;
+              end
+              else begin
+                word_release   = view_end >= 3'd3;
+                tag_field_next = end_field + 2'd1;
+              end
+              if (continue_next) begin
+                continue_taken = 1'b1;
+                for (int f = 0; f < FIELDS; f++) begin
+                  write_next[f]  = 3'(f) > view_end;
+                  write_mask[f]  = write_mask[f] || (3'(f) > view_end);
+                  second_next[f] = pair_open && (3'(f + FIELDS) > view_end);
+                  second_mask[f] = second_mask[f] || second_next[f];
+                end
+              end
+            end
+          end
+        end
+      end
+
+      write_any  = |write_mask;
+      second_any = |second_mask;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || pass_start) begin
+        tag_field   <= 2'd0;
+        started     <= 1'b0;
+        tagger_done <= 1'b0;
+        emitted_any <= 1'b0;
+      end
+      else begin
+        tag_field <= tag_field_next;
+        if (tagger_finish)
+          tagger_done <= 1'b1;
+        if (write_any)
+          emitted_any <= 1'b1;
+        if (write_any && !head_ends) begin
+          started   <= 1'b1;
+          remaining <= head_left - 12'(view_room);
+        end
+        else if (continue_taken) begin
+          started   <= 1'b1;
+          remaining <= next_count - 12'(rest);
+        end
+        else if (column_pop) begin
+          started <= 1'b0;
+        end
+      end
+    end
+
+    // -------------------------------------------------------------------------
+    // Pair window merge
+    // -------------------------------------------------------------------------
+    // The second word's write is laid over the single merge, into the window
+    // word after the word register's. Its hit is found for every shift amount
+    // first, so the late consume count drives only the final selects.
+    always_comb begin
+      for (int f = 0; f < FIELDS; f++) begin
+        second_written[f].column_end = second_end[f];
+        second_written[f].last       = second_last[f];
+        second_written[f].tag        = column_head[TAG_BITS-1:0] + TAG_BITS'(second_next[f]);
+        second_written[f].distance   = second_dist[f];
+        second_written[f].value      = second_word[32 * f + 16 +: 16];
+        second_written[f].row        = second_row[f];
+      end
+    end
+
+    always_comb begin
+      for (int w = 0; w < WORDS; w++) begin
+        for (int f = 0; f < FIELDS; f++) begin
+          logic second_hit;
+          second_hit = 1'b0;
+          for (int n = 0; n <= CONSUME; n++)
+            if (w + n < WORDS && consume == 2'(n))
+              second_hit = second_mask[f] && (target_word + USED_BITS'(1) == USED_BITS'(w + n));
+          pair_next[FIELDS * w + f]    = second_hit ? second_written[f] : entry_next[FIELDS * w + f];
+          pair_present[FIELDS * w + f] = second_hit || present_next[FIELDS * w + f];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      entry <= pair_next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || pass_start) begin
+        present       <= '0;
+        words_used    <= '0;
+        tail_open     <= 1'b0;
+        blank_pending <= 1'b0;
+        blank_last    <= 1'b0;
+      end
+      else begin
+        present    <= pair_present;
+        words_used <= words_used - USED_BITS'(consume) + USED_BITS'(write_any && !tail_open)
+                      + USED_BITS'(second_any);
+        if (write_any)
+          tail_open <= second_any ? !second_release : !word_release;
+        if (blank_request) begin
+          blank_pending <= 1'b1;
+          blank_last    <= blank_request_last;
+        end
+        else if (blank_served) begin
+          blank_pending <= 1'b0;
+        end
       end
     end
   end
