@@ -121,11 +121,7 @@ Open (the first two items stand in signoff/pending with their figures):
   SS against 0.32 ns). With the Vt stage's slew swap on the same route its
   electrical, slack and outline checks passed (setup +13.3 ps, hold
   +3.4 ps); its whole sign-off has not run (runs/tile-16.rst);
-- the cell count, about 1.9 times the plan's 120,000 (runs/lanes.rst);
-- the forward pass on a conflict-free layout at LANES = 5 and 6: the
-  walker issues about four nonzeros a cycle there, SCATTER_CYCLES 540
-  against limits of 457 and 389 (make bench-conflict-free-lanes6, a CI
-  step, fails until the walker is mended).
+- the cell count, about 1.9 times the plan's 120,000 (runs/lanes.rst).
 
 ## Known weaknesses
 
@@ -177,6 +173,12 @@ Found by runs, probes or reasoning.
 - No ATPG was run and fault coverage is not measured.
 - Only LANES = 4 runs the whole engine bench. The conflict_free run alone
   also runs at LANES = 6 in CI, on a bench built from a copy of the package.
+  Its rows never repeat within a tile, so it does not check the row
+  distances of the walker's pair path: a walker that drops the second
+  word's look-back into the word register still passes it, while workload,
+  edges, traffic, bist_b, the reset runs and shift fail at LANES = 6 on
+  cases generated at six lanes. Those cases are not kept in tests/cases,
+  which holds the LANES = 4 set.
 
 ## Documents
 
