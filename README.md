@@ -171,7 +171,14 @@ Found by runs, probes or reasoning.
   into the edge of a tile's M6 obstruction needed the ECO's blocked
   reroute on engine-32.
 - No ATPG was run and fault coverage is not measured.
-- Only LANES = 4 runs in the engine bench.
+- Only LANES = 4 runs the whole engine bench. The conflict_free run alone
+  also runs at LANES = 6 in CI, on a bench built from a copy of the package.
+  Its rows never repeat within a tile, so it does not check the row
+  distances of the walker's pair path: a walker that drops the second
+  word's look-back into the word register still passes it, while workload,
+  edges, traffic, bist_b, the reset runs and shift fail at LANES = 6 on
+  cases generated at six lanes. Those cases are not kept in tests/cases,
+  which holds the LANES = 4 set.
 
 ## Documents
 
@@ -199,10 +206,13 @@ coverage is not measured.
 The test command is `make ci`: signoff's design, bench and mutant checks and
 its coverage check at both levels, the tile's flow through global placement
 with the placement checks, `signoff --early` at both levels and the floorplan
-and scan target check, and the shift_state bench run. The benches run
-beside the flow steps. At 51e70eb CI took 18 minutes beside a build and a
-trial ECO, 10 of 10 steps passed (place-tile 525 s, bench-engine 460 s,
-bench-shift-state 167 s).
+and scan target check, and the bench runs outside the design's list
+(shift_state, bist_cfg_reset, conflict_free, and conflict_free at
+LANES = 6). The benches run beside the flow steps. At 51e70eb CI took 18
+minutes beside a build and a trial ECO, 10 of 10 steps passed (place-tile
+525 s, bench-engine 460 s, bench-shift-state 167 s). The LANES = 6 bench
+adds one verilator build to the side steps (150 to 240 s at BENCH_JOBS = 2
+on this machine), and each of the newer runs takes a few seconds.
 
 `make signoff` rebuilds both levels from the committed files to GDS, the
 engine's post-route ECO and clock trim included, and then runs sign-off at
@@ -214,6 +224,8 @@ products go to build/, which may be a link to a cache folder.
 | Target | Result |
 |---|---|
 | make bench | Verilator build and the bench runs |
+| make bench-shift-state, bench-bist-cfg-reset, bench-conflict-free | Bench runs outside the design's run list, judged as make bench judges |
+| make bench-conflict-free-lanesN, bench-lanesN-build | The conflict_free run on a bench built at LANES = N in build/bench_lanesN |
 | make tile, make engine | Each level to GDS, every stage before it as needed; tile includes its post-route Vt swaps, engine the clock trim and post-route ECO (ENGINE_ECO=0 leaves them out) |
 | make abstract-tile, tile-latency | Tile LEF and Liberty, one corner a session; the tile's mean early clock arrival at SS |
 | make trunk-trial, clock-estimate, clock-picture, layout-picture | Trial trunks on the placed engine; core_clk arrivals before routing; the pictures of the clock distribution and of the routed engine |
