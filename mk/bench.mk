@@ -111,7 +111,8 @@ bench-conflict-free: $(BENCH_BINARY)
 # walker's registers as they are at four lanes.
 LANES_RTL      := $(filter-out rtl/sge_pkg.sv,$(BENCH_RTL))
 
-.PRECIOUS: $(BENCH_DIR)_lanes%/sge_pkg.sv $(BENCH_DIR)_lanes%/obj/Vsge_engine_tb
+.PRECIOUS: $(BENCH_DIR)_lanes%/sge_pkg.sv $(BENCH_DIR)_lanes%/obj/Vsge_engine_tb \
+           $(BENCH_DIR)_lanes%/tests/cases/meta.hex
 
 $(BENCH_DIR)_lanes%/sge_pkg.sv: rtl/sge_pkg.sv
 	mkdir -p $(@D)
@@ -129,6 +130,27 @@ bench-lanes%-build: $(BENCH_DIR)_lanes%/obj/Vsge_engine_tb
 
 bench-conflict-free-lanes%: $(BENCH_DIR)_lanes%/obj/Vsge_engine_tb
 	$(call bench_side_run,$<,$(BENCH_DIR)_lanes$*/conflict_free.log,$(bench_args_conflict_free))
+
+# make bench-lanesN runs the design's list, bist_cfg_reset and conflict_free
+# on that bench, from cases that the model writes at LANES = N into its
+# folder, where the bench reads tests/cases.
+LANES_RUNS     := $(filter-out shift_state,$(BENCH_RUNS)) bist_cfg_reset conflict_free
+
+$(BENCH_DIR)_lanes%/tests/cases/meta.hex: $(wildcard model/*.py)
+	mkdir -p $(@D)
+	python3 model/make_cases.py --lanes $* --out $(@D) > $(BENCH_DIR)_lanes$*/cases.log 2>&1 \
+	  || (tail -20 $(BENCH_DIR)_lanes$*/cases.log; exit 1)
+
+bench-lanes%: $(BENCH_DIR)_lanes%/obj/Vsge_engine_tb $(BENCH_DIR)_lanes%/tests/cases/meta.hex
+	@status=0; \
+	 $(foreach run,$(LANES_RUNS), \
+	   (cd $(BENCH_DIR)_lanes$* && obj/Vsge_engine_tb $(bench_args_$(run)) +period_ns=$(BENCH_PERIOD) \
+	     > $(run).log 2>&1); \
+	   last=$$(grep -v '^- ' $(BENCH_DIR)_lanes$*/$(run).log | tail -n 1); \
+	   if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)_lanes$*/$(run).log; then \
+	     verdict=pass; else verdict=FAIL; status=1; fi; \
+	   printf 'LANES $* %-14s %s\n' $(run) $$verdict;) \
+	 exit $$status
 
 # A run passes when its last line, after the simulator's own report lines
 # (starting with "- "), is BENCH PASS.

@@ -86,11 +86,11 @@ check-floorplan: $(TILE_PLACED)
 # its faults. The benches, mutants and coverage run beside the flow steps,
 # whose engine synthesis reads the placed tile; their output follows. At
 # a9f5453, one after the other but for bench-engine, the flow steps took
-# 1,330 s and the others 891 s. The LANES = 6 bench adds one verilator
-# build, 150 to 240 s at BENCH_JOBS = 2 with the machine shared; the three
-# runs after bench-shift-state take a few seconds each.
+# 1,330 s and the others 891 s. bench-lanes6 adds one verilator build and
+# its runs, 142 s at BENCH_JOBS = 4 beside a layout run; the two runs after
+# bench-shift-state take a few seconds each.
 CI_STEPS_SIDE := bench-engine bench-tile bench-shift-state bench-bist-cfg-reset bench-conflict-free \
-                 bench-conflict-free-lanes6 coverage-tile coverage-engine
+                 bench-lanes6 coverage-tile coverage-engine
 CI_STEPS_MAIN := place-tile check-placed early-tile early-engine check-floorplan
 CI_STEPS      := $(CI_STEPS_MAIN) $(CI_STEPS_SIDE)
 CI_WORK       := $(SIGNOFF_OUT)/ci

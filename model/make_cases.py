@@ -634,9 +634,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--out', default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       '..', 'tests', 'cases'))
+    parser.add_argument('--lanes', type=int, choices=(4, 5, 6),
+                        help='lane count of the cases (default: LANES of rtl/sge_pkg.sv)')
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    lanes = m.package_lanes()
+    lanes = args.lanes if args.lanes else m.package_lanes()
 
     for name, build, seed in SETS:
         rng = random.Random(seed)
