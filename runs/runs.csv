@@ -49,3 +49,5 @@ tile-15,2026-12-26,2c8ff03,tile,release run for 1.0 from an empty build (make si
 engine-31,2026-12-26,2c8ff03,engine,release run for 1.0 from an empty build (make signoff); engine-30's flow with the counters held at the east end of m_axis_tready's row; ECO second form (4 useful skew cells; 29 Vt swaps; 50 hold buffers); clock trim (18 swaps); GDS and whole sign-off (FAIL: electrical (slew 0.330 ns at 9 pins) and slack (setup -14.5 ps at SS at 4 endpoints into the BIST failure record)); clock report 585.0 ps and 89.7 ps; stagger 278.8 ps at FF; shift workload fails its result check,36363,,-14.5,,6.3,0,0,121761
 tile-16,2026-12-26,f7b4414,tile,full rebuild after the macro hold change (make signoff from an empty build at 4d31b24 with later commits; runs/engine-32.rst); post-route Vt swaps (32 cells; views byte-equal); GDS and whole sign-off (FAIL: goals only; die 161.568 x 135.000 um against the frozen 162.000),46414,55.30,7.0,,6.2,0,0,21233
 engine-32,2026-12-26,f7b4414,engine,full rebuild after the macro hold change; clock trim ahead of the ECO (17 swaps); ECO second form with the 5 ps setup target (1 useful skew cell; 31 Vt swaps; 2 clock pin buffers; 478 cells); one M6 short by u_tile2 cleared by the blocked reroute; GDS and whole sign-off (FAIL: levels and goals on the outline; slack and electrical only on stale pending rows); shift workload passes (0.721%); clock report 616.7 ps and 114.2 ps; stagger 232.2 ps at FF,37225,,2.0,,4.3,0,0,121517
+tile-17,2026-12-27,93adc70,tile,full rebuild on the frozen outline with the BIST run reset fix (make signoff from an empty build); post-route Vt stage (0 setup swaps; 1 slew driver swap); GDS and whole sign-off (PASS: 28 passed),46762,55.30,13.3,,3.4,0,0,21291
+engine-33,2026-12-27,93adc70,engine,full rebuild with tile-17; clock trim (14 swaps); ECO (3 useful skew cells; 44 Vt swaps; 3 clock pin driver copies; 58 cells; no router violation); GDS and whole sign-off (PASS: 29 passed); shift workload passes (0.739%); clock report 598.6 ps and 103.9 ps; stagger 245.6 ps at FF; flat timing setup -12.3 ps,37255,79.79,7.5,,6.3,0,0,121761
