@@ -106,8 +106,8 @@ that have not been carried out yet are marked as planned.
        group starting in the last field of a word needs three words.
      - Medium
      - The target is the absolute rate, 2.2 nonzeros a cycle per tile. The
-       walker window holds three words at six lanes. A two-deep arbiter is
-       added if the model shows under 2.3 at four lanes.
+       walker's window reaches three words at six lanes. A two-deep arbiter
+       is added if the model shows under 2.3 at four lanes.
      - Run: cycle model at 3 to 6 lanes, 2.31 at four lanes, so the two-deep
        arbiter is not added. Run: bench run workload, figure
        scatter_nonzeros_per_cycle 2.273.
