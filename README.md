@@ -214,9 +214,9 @@ its coverage check at both levels, the tile's flow through global placement
 with the placement checks, `signoff --early` at both levels and the floorplan
 and scan target check, the bench runs outside the design's list
 (shift_state, bist_cfg_reset and conflict_free) and the engine bench at
-LANES = 6. The benches run beside the flow steps. At d3da661, on a clean
-clone with an empty HOME beside a layout run, CI took 18 minutes and 13 of
-13 steps passed (place-tile 680 s, bench-engine 527 s, bench-lanes6 107 s).
+LANES = 6. The benches run beside the flow steps. At d9b3b02, on a clean
+clone with an empty HOME, CI took 16 minutes and 13 of 13 steps passed
+(place-tile 473 s, bench-engine 418 s, bench-lanes6 87 s).
 
 `make signoff` rebuilds both levels from the committed files to GDS, the
 engine's post-route ECO and clock trim included, and then runs sign-off at
